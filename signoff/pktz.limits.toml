@@ -1,0 +1,97 @@
+# PKTZ sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# about 50,000 instances planned; ceiling at twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+# longest bound on a crossing or an asynchronous input: one core period
+max_delay_ns = 0.941
+
+# functional clocks at the slow corner
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift drives every clock port at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# raster input from the DMA, two blocks away
+[[timing.port]]
+name = ["s_raster_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# packet output to the adjacent transmit queue
+[[timing.port]]
+name = ["m_packet_*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+# fabric completion bus, north in and south out
+[[timing.port]]
+name = ["fbus_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+# register ring
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drivers and loads in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }
+
+# sustained workload: at least seven beats in eight
+[[goal]]
+figure = "bench_beat_rate_pct"
+min = 87.5
+
+# 1,200-octet payload in 46 cycles or fewer
+[[goal]]
+figure = "bench_packet_cycles"
+max = 46
