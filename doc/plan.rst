@@ -1,0 +1,575 @@
+PKTZ Specification
+==================
+
+PKTZ is the transmit gather engine of the media-over-IP card. The card's video
+DMA writes raster lines of up to eight streams into rings held in sixteen
+single-port SRAM banks, and PKTZ cuts each stream's lines into ST 2110-20 RTP
+packets and sends them to the transmit queue. The fabric's completion bus
+also passes through the block in two pipeline stages. The block is
+implemented flat in ASAP7 as the level ``pktz`` at 1.0625 GHz and is delivered
+in two outlines from one netlist.
+
+What you see at the ports and registers is specified in the PKTZ Interface
+document. What the neighbors must do is in the PKTZ Integration Notes.
+
+Parameters
+----------
+
+===============  =========  ==================================================
+Name             Value      Meaning
+===============  =========  ==================================================
+``NUM_BANKS``    16         SRAM banks, ``fakeram_256x64``, 256 rows of 64 bits
+``NUM_STREAMS``  8          output streams, each with its own ring
+``WQ_DEPTH``     4          words in each bank's write queue
+``POS_BITS``     16         width of the free-running beat positions
+``TAG_BITS``     6          commit tags, at most 32 beats uncommitted
+===============  =========  ==================================================
+
+The RTL accepts ``NUM_BANKS`` values that are multiples of four. Counts
+from 14 to 20 are allowed after the first synthesis, but a count that is not
+a multiple of four needs a lane mux in each slice, which is not built.
+
+Clocks, resets and modes
+------------------------
+
+============  ==========  ====================================================
+Clock         Period      Contents
+============  ==========  ====================================================
+``core_clk``  941 ps      everything except the two domains below
+``fab_clk``   1,250 ps    the through-bus pipeline
+``ring_clk``  10 ns       the register ring node
+============  ==========  ====================================================
+
+The three clocks are asynchronous to each other. The core and ring domains
+each have an active-low reset port (``core_rst_n``, ``ring_rst_n``). Each
+goes through a reset synchronizer of two flops without asynchronous clear,
+which synchronizes both assertion and release, and every flop of the domain
+that has a reset takes the synchronizer output as a synchronous reset. No
+ASAP7 scan flop has an asynchronous clear, and a reset that acted in
+mid-cycle could drop a ready or valid under a neighbor that is not in reset
+(R4). For the same reason ``s_raster_tready``, ``m_packet_tvalid`` and
+``ring_o_valid`` each come straight from a flop that this reset clears.
+
+``core_rst_n`` also feeds a second two-flop synchronizer in the ring domain,
+so the ring node can see that the core is down (``core_down``) and end an
+access that will never be acknowledged.
+
+The fabric domain has no reset (R8). Its stages have no handshake and the
+fabric counts every word as delivered, so a reset could only destroy
+completions. The stages flush in two ``fab_clk`` cycles while the fabric
+drives the idle control word.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Both resets must be held low for at least three ``ring_clk`` periods (30 ns).
+The figure comes from the slowest logic that each reset must clear.
+
+* Core reset. The core synchronizer needs two core edges and every core
+  pipeline clears at the third, which takes about 3 ns. The ring node must
+  also see ``core_down``, which takes two ``ring_clk`` edges through its
+  synchronizer and one more to end the pending access. Three ring periods
+  cover that, and at 31 core cycles they also cover the core side.
+* Ring reset. The first ring edge in reset drops the handshake request. The
+  core drops its acknowledge within about four core cycles, and the ring
+  side needs two more ring edges to see it low. With three ring periods the
+  handshake is idle when the node leaves reset.
+
+What a reset of one domain alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===================================================================
+Reset       Effect
+==========  ===================================================================
+core        Every core register returns to its reset value, so every stream is
+            disabled, counters are zero and the rings are empty.
+            ``s_raster_tready`` falls at the first core edge at which the reset
+            is seen and rises in the first cycle after it ends.
+            ``m_packet_tvalid`` falls at the same edge, cutting a packet in
+            progress. The ring node ends a pending access with ERROR and answers
+            ERROR to every request while it sees ``core_down``. The through-bus
+            carries on.
+ring        The ring node returns to idle and a pending access or response is
+            lost. ``ring_o_valid`` is low and input words are neither taken nor
+            forwarded while the reset lasts. A write that the core has already
+            performed stays performed. Core traffic carries on.
+fabric      There is none. Two ``fab_clk`` cycles of the idle control word
+            flush the bus.
+==========  ===================================================================
+
+Modes
+~~~~~
+
+=========  ===================================================================
+Mode       Conditions
+=========  ===================================================================
+``func``   clocks at the periods above, ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  every clock port at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+=========  ===================================================================
+
+In ``test_mode`` each reset synchronizer is bypassed, so the domain reset is
+the inverted port. Every flop except the reset synchronizers and the first
+stage of each synchronizer is a scan flop, in sixteen chains that each stay
+inside one clock domain. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
+the ``pktz_clock_gate`` wrapper, with ``SE`` on ``scan_en``.
+
+Data path
+---------
+
+A raster beat is stored as four 64-bit words in four banks. The gather reads
+words back one beat window at a time, steers them through a two-stage
+crossbar to a byte rotator, and the header unit merges the packet headers
+into the first beat.
+
+======  ======================  ==============================================
+Stage   Unit                    Work
+======  ======================  ==============================================
+P       packet scheduler        picks the stream and loads its packet state
+G0      address generator       registers the per-bank read request of a beat
+G1      bank slices             grant, row mux, SRAM access
+G2      crossbar, first stage   read word steered to its lane, registered at
+                                the pin channel's mouth
+G3      crossbar, second stage  five lanes ORed, registered at the rotator
+G4      rotator                 word shift
+G5      rotator                 byte shift, merged with the kept word
+G6      header unit             header octets merged, ``tkeep`` formed
+G7      output                  output FIFO and ``m_packet_`` register
+======  ======================  ==============================================
+
+A beat registered at G0 in cycle *t* is presented on ``m_packet_tdata`` in
+cycle *t* + 7 when the output FIFO is empty. The limit is 12
+cycles. The grant path, from the G0 request register to the SRAM address
+pins, is one cycle. A register on it would add a cycle to every read and
+break the rule that a read never waits, so it is not pipelined.
+
+Raster ingress
+~~~~~~~~~~~~~~
+
+Raster beats enter an input register and a skid buffer at the west edge.
+``s_raster_tready`` is a registered "skid buffer has room", so it does not
+depend on the beat's ring. A beat is accepted into the banks when its ring
+has room, each of its four write queues has room and a commit tag is free.
+Otherwise it waits at the head of the skid buffer and holds back the beats
+behind it. Only an enabled, synchronized stream can stall the port this way,
+because beats of a disabled stream, and of an enabled stream that has not
+yet seen a frame start, are counted and dropped (R6). The ingress checks each
+line against the stream's line length. The rules are in the PKTZ Interface
+document, section Raster input.
+
+Each stream keeps a write position ``wpos``, a commit position ``cpos`` and
+a release position ``rel_pos``, all free-running 16-bit beat counts compared
+modulo 2\ :sup:`16`. A ring has room while ``wpos - rel_pos`` is below its
+size in beats. Beats commit in order, at most one a cycle, when none of their
+words is left in a write queue. The gather reads committed beats only.
+
+Bank organisation and addressing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer is ``NUM_BANKS`` macros interleaved by 64-bit word. Word address
+*w* lives in bank *w* mod ``NUM_BANKS`` at row *w* div ``NUM_BANKS``. A ring
+is a base row and a row count, and a row holds ``NUM_BANKS`` / 4 beats (four
+at 16 banks). Beat *b* of a ring sits at row ``RING_BASE`` + *b* div 4, and
+its word *i* (octets 8\ *i* to 8\ *i* + 7) in bank 4 (*b* mod 4) + *i*. So
+a beat always occupies four adjacent banks of one row, and write lane *i*
+always feeds banks 4\ *k* + *i*.
+
+Every line starts on a beat boundary. The padding after a line's last octet
+is written but never read. Address generators step the bank and the row
+together, wrapping at the ring end, and never divide.
+
+A ring must hold one payload plus two beats of alignment and padding, that is
+⌈(payload + 62) / 32⌉ beats, and the ring registers refuse a smaller size
+(R6). A 1,200-octet payload needs 40 beats, or ten rows at 16 banks.
+
+Bank scheduling
+~~~~~~~~~~~~~~~
+
+Each bank has its own slice with a write queue of ``WQ_DEPTH`` words, each
+word held with its row and commit tag. A raster beat pushes its four words
+into four queues in the same cycle. In every cycle each slice does one of the
+following, in this order of priority:
+
+#. A gather read, when the registered G0 request names the bank.
+#. A write of the head of its queue, when the queue is not empty.
+#. Nothing, with ``ce_in`` low.
+
+Reads always win, so a gather read never waits and the latency above holds.
+A write that loses waits in its queue. The queue room that the ingress sees
+depends on registered state only, so a word popped in a cycle frees its entry
+for the next cycle's push.
+
+The queue depth comes from the reference model (``model/pktz_model.py``),
+which runs the scheduling of the sustained workload cycle by cycle. The
+result is given under Throughput.
+
+Gather
+~~~~~~
+
+The packet scheduler picks streams round robin. A stream is ready when it is
+enabled, its committed data covers every beat that its next packet needs,
+the header FIFO has room and no other packet of the stream is being picked.
+It picks the next packet while the last beats of the previous one are still
+being issued, so no more than one idle cycle is expected between packets.
+
+The address generator issues one read window a beat. Inside a line a window
+is the next four words, and the rotator keeps the previous word. At a line
+end the window is the tail words of the line and the head words of the next
+line, at most five new words, skipping the padding between them. The rotator
+shifts the tail and the head by their own amounts and merges them at the
+tail's length, because a line need not be a multiple of eight octets (R2). A
+720-pixel 4:4:4 10-bit line is 2,700 octets, and the packet at octet 2,400
+then needs octets 2,694 to 2,699 of one line and 0 to 25 of the next in one
+beat.
+
+The crossbar steers each bank word into its lane within the bank's pin
+channel and ORs the five lanes in the central channel. A bank that is not
+read drives zero into the OR.
+
+After the last read of a packet the stream's release position advances past
+every beat that later packets no longer need, which gives the ring room back
+to the ingress.
+
+Frame cuts
+~~~~~~~~~~
+
+A frame start that arrives before the previous frame of its stream is
+complete is a frame cut. The ingress records its position in the ring
+(``cut_pos``) and goes on writing the new frame behind the old one. When the
+gather's next packet of the stream needs a beat at or beyond ``cut_pos``,
+the rest of the old frame is discarded. The gather restarts at row 0 of the
+new frame, the release position jumps to ``cut_pos``, ``FRAME_CUTS`` counts
+one and the timestamp steps one frame. Packets of the old frame that lie
+wholly before the cut are sent as usual. A lost or short line therefore costs
+at most the rest of its frame (R5 and S1).
+
+One cut is held per stream. A second frame start while a cut is still
+pending waits at the head of the skid buffer until the gather takes the
+first one.
+
+Header and output
+~~~~~~~~~~~~~~~~~
+
+The header unit builds the 12-octet RTP header, the 2-octet extended sequence
+number and one 6-octet sample row data header, or two when the packet
+crosses a line end. The first beat carries the header and the first payload
+octets. The payload size and the line length are whole numbers of pixel
+groups, so no packet splits a pixel group, and the line length must be at
+least one payload, so a packet crosses at most one line end. The last packet
+of a frame ends at the frame end and sets the RTP marker.
+
+The output unit holds an output FIFO. The address generator issues a beat at
+G0 only with a credit, and the output unit gives a credit for every free FIFO
+entry not claimed by a beat in flight. Its depth is the seven beats in
+flight from G0 to G7, plus the cycle of credit return, plus one, so the full
+rate holds with ``m_packet_tready`` high and no beat is lost when it falls
+(S2).
+
+The ``m_packet_tuser[3]`` flag marks the first beat of every packet. A core
+reset can cut a packet short, and the transmit queue drops the fragment when
+the next first beat arrives before its ``tlast`` (R5).
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node forwards ring messages and answers those addressed to its
+``ring_node_id``. The ring has no ready, so the node never drops a word. Every
+request is answered exactly once, at once with RETRY when the node is busy
+(R3). An access crosses to the core by a four-phase request and acknowledge
+handshake through two-flop synchronizers, and the address and write data are
+held until the acknowledge. After a core reset the core serves only a
+request that it has first seen low, so an access cut by the reset is never
+replayed (R7). The read data register has no reset and is loaded only when a
+request is served, so a cleared value is never returned as a success (S4).
+
+Through-bus
+~~~~~~~~~~~
+
+The through-bus is two stages of 544 flops on ``fab_clk`` from ``fbus_n_`` to
+``fbus_s_``, without reset. A word on ``fbus_n_`` appears on ``fbus_s_`` two
+``fab_clk`` cycles later.
+
+Throughput
+----------
+
+A 1,200-octet payload with its 20- or 26-octet header is 1,220 or 1,226
+octets, which is 39 beats either way. Seven beats in eight (87.5%) then
+allows 39 × 8 / 7 = 44.6 cycles, and since 39 / 45 = 86.7% falls short, a
+packet has at most 44 cycles, gaps included. That is at most five idle cycles
+a packet (R1). It binds before the specification's 46-cycle limit on one
+packet's first to last beat. The 4:4:4 12-bit format has no 1,200-octet
+payload (9 does not divide it), and 1,197 octets (133 pixel groups) is used
+in its place.
+
+The bank budget is ample on average. The gather reads four words a beat and
+at most five at a line end. Raster writes keeping pace need 1,200 / 8 = 150
+words a packet, about 3.4 words a cycle. Against 16 words a cycle of bank
+access, that is under half. The risk is in the alignment of reads and writes
+to the same banks, which the write queues absorb.
+
+The workload figures are defined as follows. The testbench reports both.
+
+``beat_rate_pct``
+   The share of cycles in which a packet beat is transferred on
+   ``m_packet_``, over a window of at least 2,000 cycles. All eight streams
+   are active with 1,200-octet payloads, the DMA offers raster beats whenever
+   it has them and ``m_packet_tready`` is held high. The window opens only
+   after four total ring capacities (131,072 octets) of payload have been
+   sent, so that the rings are full and raster writes must keep pace
+   (S5). Over the window the testbench also reports the raster octets
+   accepted beside the payload octets sent. The limit is at least 87.5.
+``packet_cycles``
+   The largest count of cycles from a 1,200-octet packet's first beat to its
+   last, inclusive, in the same window. The limit is at most 46.
+
+Write queue depth
+~~~~~~~~~~~~~~~~~
+
+The reference model (``model/pktz_model.py banks``) runs the bank scheduling
+cycle by cycle with the rules above. Eight streams have rings of 32 rows
+each, filling all 256 rows, with 1,200-octet payloads (1,197 at 4:4:4
+12-bit). Each accepted raster beat pushes its four words into the queues of
+its four banks, and a push needs room by registered state in all four. The
+gather issues one read window a beat with one idle cycle between packets,
+and reads win every bank conflict. Each workload runs 30,000 cycles, and the
+figures are taken after four total ring capacities of payload have been
+sent. The DMA sends either whole lines stream by stream, or one beat of each
+stream in turn, or each beat of a stream chosen at random.
+
+==========================================  ===========  =========  ===========
+Workload (DMA order)                        Worst, no    Rate at    Rate at
+                                            limit        depth 3    depth 4
+==========================================  ===========  =========  ===========
+4:2:2 10-bit, 1,920 pixels (lines)          1            97.50%     97.50%
+4:2:2 10-bit, 1,920 pixels (beats)          3            94.51%     97.50%
+four formats, 1,920 pixels (beats)          4            94.66%     97.50%
+4:4:4 10-bit, 720 pixels (lines)            2            97.50%     97.50%
+4:4:4 10-bit, 720 pixels (beats)            4            93.63%     97.50%
+4:2:2 12-bit, 1,280 pixels (beats)          3            94.49%     97.50%
+any workload (random)                       3            97.50%     97.50%
+==========================================  ===========  =========  ===========
+
+Whole lines rarely put two words into one bank within four cycles, so one or
+two entries are enough. A DMA that interleaves streams beat by beat can send
+consecutive beats to the same four banks, and a queue then holds up to four
+words after a push. At a depth of 3 the ingress stalls on a full queue in
+about one cycle in ten, and the rate falls to 93.6%. At a depth of 4 no push
+is ever refused for queue room and every workload keeps 97.5%, which is 39
+beats in 40 cycles. ``WQ_DEPTH`` is therefore 4. In every run the raster
+octets accepted in the window match the payload octets sent to within 2%,
+so the raster writes keep pace.
+
+The model leaves out the crossbar and rotator, which add latency but no bank
+traffic, and the credit loop, since ``m_packet_tready`` is high in the
+workload.
+
+Floorplan
+---------
+
+The outline is sized for 42% utilization of cells and macros at an aspect
+ratio of 1.8 to 1.
+
+================================  =============================================
+Item                              Figure
+================================  =============================================
+macro (``fakeram_256x64``)        16.72 × 42.00 um, 702.2 um²
+16 macros                         11,236 um²
+cells, estimate                   8,500 um² (size table below)
+area at 42%                       (11,236 + 8,500) / 0.42 = 46,990 um²
+height                            √(46,990 / 1.8) = 161.6 um, rounded to 600
+                                  rows of 0.27 um = 162.0 um
+width                             1.8 × 162.0 = 291.6 um (5,400 sites)
+utilization at that outline       41.8%
+================================  =============================================
+
+The first synthesis replaces the cell area estimate, and the outline is then
+fixed for both revisions.
+
+Macro rows
+~~~~~~~~~~
+
+The banks sit in two rows of eight, flush with the north and south core
+edges, so each row is 42 um tall and the central channel between them is
+162.0 − 2 × 42.0 = 78.0 um tall. The SRAM pins are all on one 42 um edge of
+the macro (read data in the lower 18 um, write data above it, address and
+controls in the top 4 um). Macros are placed in pairs whose pin edges face one
+pin channel 16 um wide between them, and pairs abut back to back.
+
+* A pair is 16.72 + 16 + 16.72 = 49.44 um wide, and four pairs make a row of
+  197.76 um, from x = 35.0 to 232.76 um.
+* North macros are placed MY and R0, so read data pins are nearest the
+  central channel. South macros are placed R180 and MX for the same reason.
+* A pin channel is 16 × 42 = 672 um². It holds the two slices' grant logic
+  and row muxes, the G2 mouth register (128 flops) and the hold buffers of
+  the macro inputs (about 740), about 200 um² in all, or 30%. The write
+  queues do not fit there at a routable density and sit in the central
+  channel at the mouth of their pin channel (R10).
+* The macros block M1 to M4 only, so M5 to M7 cross them.
+
+The 35 um west of the rows holds the raster ingress, so the input register
+sits within 30 um of the west edge. The 41.3 um between the rows' east end
+and the east strip (x = 232.76 to 274.10 um) holds the rotator, header unit,
+configuration registers and output FIFO, and the ring node east of the south
+row.
+
+Central channel
+~~~~~~~~~~~~~~~
+
+The central channel carries the data flow from west to east. The ingress is
+at its west end, the write lanes run east to the slices, and the crossbar
+ORs lanes on the way to the rotator at the east end. The G0 request registers
+sit at the middle of the channel, one copy for each row, so the longest grant
+wire, to the address pins at the far end of the farthest pin channel, is
+about 150 um.
+
+Through-bus stage 1 is placed by script in a band along the top of the
+channel and stage 2 along its bottom, each bit in line with its pins. The
+bus port buffers go into the same bands, not into the pin channels below the
+pins. A band of 544 scan flops and 544 buffers is about 250 um², about 4 um
+tall over the bus's 110 um at 60% density. The bus wires run straight on M5
+and M7, and the crossbar lanes run east on M4 and M6.
+
+East strip and second outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east strip is 6% of the width, 0.06 × 291.6 = 17.496 um (324 sites), from
+x = 274.104 um to the east edge. It holds no macro and no north or south pin.
+
+The second outline is 274.104 × 162.0 um. It starts from the first outline's
+scan-inserted netlist and keeps every macro and every north, south and west
+pin at its coordinates. East pins move in with the edge and keep their order
+and spacing. Its utilization at the estimate is 19,736 / 44,405 = 44.4% at
+the start, and repair buffers raise it towards 48%.
+
+Pins
+~~~~
+
+============  ============================================  =====  ============  =======
+Side          Ports                                         Pins   Span (um)     Layers
+============  ============================================  =====  ============  =======
+west          ``s_raster_*``, ``core_clk``, ``core_rst_n``  298    y 0 to 162    M4, M6
+east          ``m_packet_*``                                295    y 0 to 162    M4, M6
+north         ``fbus_n_*``, ``fab_clk``                     545    x 88 to 200   M5, M7
+south         ``fbus_s_*``                                  544    x 90 to 200   M5, M7
+south         ``ring_*``, ``ring_clk``, ``ring_rst_n``      76     x 240 to 265  M5, M7
+south         ``scan_*``, ``test_mode``                     34     x 2 to 33     M5, M7
+============  ============================================  =====  ============  =======
+
+``core_clk`` and ``core_rst_n`` are at the middle of the west edge. Each
+through-bus bit has its north and south pins at the same x, which gives a
+pitch of 0.2 um, alternating between M5 and M7 (0.4 um on each layer).
+
+Power grid
+----------
+
+=======  ==========  =========================================================
+Layer    Direction   Use
+=======  ==========  =========================================================
+M1, M2   rails       standard cell rails on every row
+M5       vertical    straps, and the straps over each SRAM that join its M4
+                     supply pins
+M6       horizontal  straps
+M7       vertical    only the via stacks between M6 and M8
+M8       horizontal  straps, power only
+M9       vertical    straps, power only, and the block's supply pins
+=======  ==========  =========================================================
+
+Static IR drop must stay within 3% on each rail (VDD and VSS), with every
+SRAM taken at 3 mW, so the sixteen macros alone draw 48 mW. The block is one
+level, so the whole 3% is its own. The cell power of the analysis comes from
+the sustained workload's activity. The M5 and M6 straps leave the signal
+tracks that the through-bus (M5, M7) and the crossbar lanes (M4, M6) need,
+and the grid script sets their pitch.
+
+Clock plan
+----------
+
+Each clock tree is built for its own sinks with LVT buffers. The core tree
+serves about 16,000 flops and the 16 SRAM clock pins. The SRAM clock pins
+are taken off the tree during tree synthesis and hung on the nearest leaf
+buffers afterwards, so each macro is clocked with its slice's registers and
+the grant path sees little skew. The fabric tree feeds the two bus bands
+from ``fab_clk`` on the north edge. The ring tree serves the ring node and
+its synchronizers from the south edge. The clock trees are estimated on M5
+wire resistance.
+
+The port registers of ``s_raster_`` and ``m_packet_`` need a short insertion
+delay, because the launch clock latency of an output register comes off the
+output budget (see below).
+
+Timing budgets at the slow corner
+---------------------------------
+
+The figures are at the SS corner (0.63 V, 100 C) with 30 ps setup
+uncertainty and a 5% late derate on data paths. An ASAP7 LVT scan flop gives
+about 65 ps clock to output and needs about 25 ps of setup there. The SRAM
+figures come from the kit's abstract model, which has a single typical
+table, so they are estimates: 218 ps access, 50 ps setup and 50 ps hold.
+*L* is the clock insertion delay at a port register.
+
+=============================  ===============================================  ===========
+Path                           Budget                                           Underated
+=============================  ===============================================  ===========
+grant: G0 register, 150 um,    941 − 30 − 50 setup = 861 ps at the pin          755 ps after
+slice logic, SRAM address                                                       clock to Q
+SRAM read to G2 register       941 − 30 − 25 − 1.05 × 218 = 657 ps              626 ps
+G2 register to G3 register     941 − 30 − 25 = 886 ps for about 200 um and      779 ps after
+                               the five-lane OR                                 clock to Q
+raster input to its register   941 − 400 − 30 − 25 + *L* = 486 ps + *L*         463 ps + *L*
+``s_raster_tready`` out        941 − 400 − 30 − *L* = 511 ps − *L*              422 ps − *L*
+``m_packet_`` out              941 − 330 − 30 − *L* = 581 ps − *L*              488 ps − *L*
+``m_packet_tready`` in         941 − 330 − 30 − 25 + *L* = 556 ps + *L*         530 ps + *L*
+``fbus_n_`` to stage 1         1,250 − 550 − 30 − 25 + *L* = 645 ps + *L*       614 ps + *L*
+stage 2 to ``fbus_s_``         1,250 − 550 − 30 − *L* = 670 ps − *L*            573 ps − *L*
+ring ports                     10,000 − 4,000 − 30 = 5,970 ps                   ample
+=============================  ===============================================  ===========
+
+The underated column divides by 1.05 and, on paths that start at a flop,
+removes the 65 ps of clock to output, leaving the time for wire and logic. At an insertion delay
+of about 150 ps the packet output leaves about 340 ps for the output
+register's wire and buffer, so the output register sits within 30 um of the
+east edge. The two bus paths cross one macro row each (about 50 um), and
+stage 1 to stage 2 crosses the channel with a whole period.
+
+The handshake between the ring node and the core holds its address and data
+stable for at least two cycles of the receiving clock before the
+synchronized request or acknowledge uses them. These paths are bounded by a
+maximum delay of one core period instead of being timed between the clocks.
+
+Every SRAM input needs 50 ps of hold plus 8 ps of uncertainty at every
+corner. At the fast corner a flop and mux give little more than 25 ps, so
+each SRAM input needs a few hold buffers, and the pin channels keep room for
+about five an input.
+
+LVT is the main threshold flavour, for flops and clock buffers too. SLVT is
+used only where a path needs it, on at most 32% of instances.
+
+Size
+----
+
+Every figure in this table is an estimate until the first synthesis at 16
+banks replaces it.
+
+=======================================  ==========  ======
+Unit                                     Flip-flops  Cells
+=======================================  ==========  ======
+raster ingress and ring pointers         600         2,500
+bank slices with write queues            4,900       11,000
+crossbar                                 1,344       6,000
+rotator                                  800         6,000
+packet scheduler and address generator   800         4,000
+header unit                              1,000       5,000
+output FIFO, about 10 beats of 294 bits  2,950       4,300
+configuration and ring node              2,000       5,500
+through-bus                              1,088       1,300
+total                                    15,500      45,600
+=======================================  ==========  ======
+
+The specification's 50,000 instances count the cells and macros of the
+routed block, without tap, fill and decap cells (R9). The instance estimate
+is the synthesized cells, plus five hold buffers on each SRAM input (74
+inputs, 5,920 buffers at 16 banks), a buffer at each port (about 1,780) and a
+clock buffer for about every twenty sinks (about 780). With the output FIFO
+that is about 54,100 instances. 16 banks stays unless the first synthesis
+misses 50,000 by more than a bank pair's worth (about 2,200 instances), and
+the FIFO is the first place to recover area, for example by storing a
+byte count in place of the 32-bit ``tkeep``.
