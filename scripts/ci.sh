@@ -1,0 +1,43 @@
+#!/bin/bash
+# Checks run on every landing
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one named step, log it, and count the outcome.
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+step model python3 model/test_model.py
+for script in tests/unit/run_*.sh; do
+  step "unit_$(basename "$script" .sh | sed 's/^run_//')" bash "$script"
+done
+step formal sby -f formal/bank_slice.sby -d build/ci/formal_bank_slice
+step signoff_function signoff run signoff/pktz.toml --only lock,design,bench,mutants
+step place make place
+step check_floorplan make check-floorplan
+step check_floorplan_bad make check-floorplan-bad
+step signoff_early make early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps:$failures"
+  exit 1
+fi
