@@ -25,12 +25,12 @@ step() {
   fi
 }
 
-step model python3 model/test_model.py
+step model make model-test
 for script in tests/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh | sed 's/^run_//')" bash "$script"
 done
-step formal sby -f formal/bank_slice.sby -d build/ci/formal_bank_slice
-step signoff_function signoff run signoff/pktz.toml --only lock,design,bench,mutants
+step formal make formal
+step signoff_function make bench
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad

@@ -1,0 +1,60 @@
+# PKTZ build
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# Physical flow
+FLOW_WORK      = $(CURDIR)/build/flow
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/pktz/base
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+                 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+
+synth:
+	$(FLOW_MAKE) synth
+
+floorplan: synth
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
+
+check-floorplan: place
+	PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Turn one macro the wrong way in memory, then expect the check to fail.
+check-floorplan-bad: place
+	@if PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb PKTZ_FAULT=turn-macro \
+	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; \
+	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
+	else echo "check-floorplan-bad: failed as expected"; fi
+
+# Function checks
+SIGNOFF = signoff run signoff/pktz.toml
+
+.PHONY: model-test unit formal bench mutants early ci
+
+model-test:
+	python3 model/test_model.py
+
+unit:
+	@for script in tests/unit/run_*.sh; do echo "unit: $$script"; bash $$script || exit 1; done
+
+formal:
+	sby -f formal/bank_slice.sby -d build/formal/bank_slice
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,71 @@
+# PKTZ flow settings
+
+export DESIGN_NAME     = pktz
+export DESIGN_NICKNAME = pktz
+export PLATFORM        = asap7
+
+export PKTZ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PKTZ_FLOW  = $(PKTZ_ROOT)/flow
+
+# Sources and constraints
+export VERILOG_FILES ?= $(PKTZ_ROOT)/rtl/pktz_pkg.sv \
+                        $(filter-out %/pktz_pkg.sv,$(sort $(wildcard $(PKTZ_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE          = $(PKTZ_ROOT)/constraints/pktz_flow.sdc
+export PKTZ_SDC_DIR      = $(PKTZ_ROOT)/constraints
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export LAYER_PARASITICS_FILE  = $(PKTZ_FLOW)/parasitics.tcl
+
+# Libraries: LVT first, so flops and clock buffers are LVT, with SLVT for repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE     =
+
+# Floorplan: 42% of the synthesized area, 1.8 wide to 1 tall
+export CORE_UTILIZATION  = 42
+export CORE_ASPECT_RATIO = 0.5556
+export CORE_MARGIN       = 1.08
+export EAST_STRIP_PCT    = 6
+export POST_FLOORPLAN_TCL   = $(PKTZ_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(PKTZ_FLOW)/macros.tcl
+export MACRO_HALO           = 2
+export MACRO_ROWS_HALO_X    = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y    = $(MACRO_HALO)
+export PDN_TCL              = $(PKTZ_FLOW)/pdn.tcl
+
+# Macro rows
+export MACRO_ROW_X       = 35
+export MACRO_PIN_CHANNEL = 16
+export PIN_CHANNEL_MAX_DENSITY = 70
+export PLACED_UTILIZATION_MAX  = 50
+
+# Pins
+export FBUS_PIN_X   = 90
+export FBUS_PIN_PITCH = 0.192
+export RING_PIN_X   = 240
+export RING_PIN_END = 265
+export SCAN_PIN_END = 35
+
+# Scan: chains by clock domain, in scan port order
+export SCAN_CHAINS  = core_clk 13 fab_clk 2 ring_clk 1
+export SCAN_EXCLUDE = \.(meta|held)(\[[0-9]+\])?\$$_
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(PKTZ_FLOW)/bands.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PKTZ_FLOW)/global_place.tcl
+
+# Routing layers: M8 and M9 carry power alone
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,69 @@
+# SRAM macro rows
+
+source $::env(PKTZ_FLOW)/util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [pktz_dbu 0.054]
+set row_height [pktz_dbu 0.27]
+
+# Find the bank macros and order them by bank number
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set number 0
+  regexp {(\d+)} [$inst getName] -> number
+  lappend banks [list $number [$inst getName] $inst]
+}
+set banks [lsort -integer -index 0 [lsort -index 1 $banks]]
+set count [llength $banks]
+if {$count % 4} { error "Macros: $count banks, not a multiple of four" }
+puts "Macros: $count banks"
+
+# Snap to the site grid of the core
+proc pktz_snap_x {core x} {
+  set site [pktz_dbu 0.054]
+  set origin [$core xMin]
+  return [expr {$origin + int(ceil(($x - $origin) / double($site))) * $site}]
+}
+
+set master [[lindex $banks 0 2] getMaster]
+set width [$master getWidth]
+set height [$master getHeight]
+set channel [pktz_dbu $::env(MACRO_PIN_CHANNEL)]
+
+# Rows flush with the south and north core edges, on the row grid
+set south_y [$core yMin]
+set north_y [expr {[$core yMin] + int(([$core yMax] - $height - [$core yMin]) / $row_height) * $row_height}]
+
+# Pairs face a pin channel and abut back to back
+# North macros are MY and R0, south ones R180 and MX, so every macro has its
+# pins on the channel side and its rd_out pins toward the central channel.
+set per_row [expr {$count / 2}]
+set east_limit [expr {[$core xMax] - [pktz_dbu [expr {[pktz_um [[$block getDieArea] dx]] * $::env(EAST_STRIP_PCT) / 100.0}]]}]
+foreach row {south north} {
+  set x [pktz_snap_x $core [pktz_dbu $::env(MACRO_ROW_X)]]
+  set offset [expr {$row eq "south" ? $per_row : 0}]
+  for {set slot 0} {$slot < $per_row} {incr slot} {
+    set inst [lindex $banks [expr {$offset + $slot}] 2]
+    set left [expr {$slot % 2 == 0}]
+    if {$row eq "north"} {
+      set orient [expr {$left ? "MY" : "R0"}]
+      set y $north_y
+    } else {
+      set orient [expr {$left ? "R180" : "MX"}]
+      set y $south_y
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMax] > $east_limit} { error "Macros: [$inst getName] reaches the east strip" }
+    puts [format "Macros: %-40s %-4s %8.3f %8.3f" [$inst getName] $orient [pktz_um [$box xMin]] [pktz_um [$box yMin]]]
+    if {$left} {
+      set x [pktz_snap_x $core [expr {[$box xMax] + $channel}]]
+    } else {
+      set x [pktz_snap_x $core [$box xMax]]
+    }
+  }
+}
