@@ -1,0 +1,2 @@
+#!/bin/sh
+cd "$(dirname "$0")/../.." && mkdir -p build/regs && verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module pktz_regs_tb -Mdir build/regs/obj rtl/pktz_pkg.sv rtl/pktz_sync.sv rtl/pktz_reset_sync.sv rtl/pktz_clock_gate.sv rtl/pktz_config.sv rtl/pktz_ring_node.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/unit/pktz_regs_tb.sv > build/regs/run_regs_build.log && build/regs/obj/Vpktz_regs_tb | tee build/regs/run_regs.out && grep -q "^UNIT PASS" build/regs/run_regs.out
