@@ -45,7 +45,7 @@ unit:
 	@for script in tests/unit/run_*.sh; do echo "unit: $$script"; bash $$script || exit 1; done
 
 formal:
-	sby -f formal/bank_slice.sby -d build/formal/bank_slice
+	sby -f --prefix build/formal/bank_slice formal/bank_slice.sby
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
