@@ -21,15 +21,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pktz_tb",
-    "files": ["tb/pktz_tb.sv"],
+    "files": [
+      "tb/pktz_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -43,16 +67,29 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_handshake",
-      "+test=all_resets",
+      "+test=all_resets +verilator+rand+reset+2",
       "+test=stream_errors",
       "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pktz_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pktz_func.sdc"]},
-  "goal": {"figure": "bench_beat_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pktz_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beat_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
