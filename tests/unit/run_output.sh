@@ -1,0 +1,2 @@
+#!/bin/sh
+cd "$(dirname "$0")/../.." && verilator --binary --timing --timescale 1ns/1ps -j 2 -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -Wno-fatal -Wno-lint -Wno-style --top-module pktz_output_tb --Mdir build/output/unit -o pktz_output_tb rtl/pktz_pkg.sv tb/models/ICGx1_ASAP7_75t_L.sv rtl/pktz_clock_gate.sv rtl/pktz_header.sv rtl/pktz_output.sv tests/unit/pktz_output_tb.sv && build/output/unit/pktz_output_tb "$@" | tee build/output/unit/run.log && grep -q "^UNIT PASS" build/output/unit/run.log
