@@ -20,6 +20,15 @@ sdc = ["constraints/pktz_func.sdc"]
 name = "shift"
 sdc = ["constraints/pktz_shift.sdc"]
 
+# Scan ports in functional mode carry the chain ends of each clock domain. The
+# specification gives them a budget only in shift, so they take the raster
+# input's here (the fabric and ring chains' SDC delays are longer still).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 # scan chains are stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
