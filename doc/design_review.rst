@@ -21,8 +21,8 @@ first review and rows S1 to S5 from the second.
        eight, while still meeting the 46-cycle packet limit.
      - serious
      - At most five idle cycles a 39-beat packet, gaps included (44 cycles).
-       The next packet is picked while the last beats of the previous one
-       are issued.
+       The next packet waits in the descriptor register while the previous
+       one is issued, and follows it without an idle cycle.
      - workload (``beat_rate_pct``, ``packet_cycles``), backpressure
        (back-to-back packets on one stream), formal/bank_slice.sby (a read
        is granted in the cycle of its request)
@@ -69,8 +69,9 @@ first review and rows S1 to S5 from the second.
      - A core reset 3 ns after the core acknowledged a write made the ring
        side keep its request, and the write was replayed after the reset.
      - serious
-     - The node sees the core reset and ends the access with ERROR. The core
-       serves only a request it has first seen low after its reset.
+     - The node sees the core reset and ends the access with ERROR, also
+       when it sees the reset together with the acknowledge. The core serves
+       only a request it has first seen low after its reset.
      - reset_handshake
    * - R8
      - A four-cycle fabric reset cleared at least eight completions that the
@@ -87,7 +88,8 @@ first review and rows S1 to S5 from the second.
      - The 50,000 instances count the routed cells and macros without tap,
        fill and decap. The first synthesis with hold, port and clock buffers
        added gives the estimate.
-     - first synthesis record in runs/
+     - first synthesis record in runs/, with the estimate in the PKTZ
+       Specification, section Size
    * - R10
      - The pin channels held two write queues, slice logic, mouth registers
        and 740 hold buffers, about 430 um² in 504 um² of rows.
@@ -95,12 +97,13 @@ first review and rows S1 to S5 from the second.
      - The write queues move to the central channel at the channel mouths,
        the channels are 16 um wide, and the bus port buffers go into the bus
        bands.
-     - placement record in runs/
+     - ``make check-floorplan`` on the placement of the first synthesis
+       (pin channels 28% to 40% full)
    * - R11
      - The crossbar's 640 flops could not hold the five 64-bit lanes at the
        rotator (320) and the mouth registers (1,024).
      - minor
-     - 1,344 flops in the size table.
+     - The size table counts the mouth registers and the lanes.
      - first synthesis record in runs/
    * - S1
      - A frame start could not resynchronize the gather, which went on
@@ -113,8 +116,8 @@ first review and rows S1 to S5 from the second.
      - Beats in flight between G0 and the output had nowhere to go when
        ``m_packet_tready`` fell.
      - serious
-     - An output FIFO with credits issued at G0, deep enough for the beats
-       in flight and the credit return.
+     - An output queue of eight beats ahead of the output register, with
+       credits taken at G0 for at most nine beats in flight.
      - backpressure
    * - S3
      - A whole-tick timestamp step drifts by half a tick a frame at 59.94
@@ -127,8 +130,8 @@ first review and rows S1 to S5 from the second.
      - A core reset during a register read could return a cleared read data
        register as READ_OK.
      - serious
-     - The read data register has no reset and is loaded only when a request
-       is served. A read cut by the reset ends with ERROR.
+     - ``reg_rdata`` and ``reg_err`` have no reset and are loaded only when a
+       request is served. A read cut by the reset ends with ERROR.
      - reset_handshake
    * - S5
      - The throughput window could pass with raster writes at under half

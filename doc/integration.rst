@@ -99,8 +99,9 @@ Interface document specifies. It must:
   completion response leaves only in two free output slots. A master that
   keeps the ring full delays every completion without limit.
 * Keep ``ring_i_valid`` low while ``ring_rst_n`` is low and for three
-  ``ring_clk`` cycles after it rises, and assert the ring reset only between
-  messages, so the node's message framing stays aligned.
+  ``ring_clk`` cycles after it rises, because the node ignores the words of
+  the first two. Assert the ring reset only between messages, so the node's
+  message framing stays aligned.
 
 Setting up a stream takes about a dozen writes, and the master should issue
 them one at a time or retry those answered RETRY.
@@ -109,13 +110,14 @@ Outlines
 --------
 
 The block is delivered in two outlines from one netlist. Each is a rectangle
-whose pins keep the sides below.
+whose pins keep the sides below. The sizes come from the first synthesis and
+are fixed at RTL freeze.
 
 ==========  ==================  =============================================
 Outline     Size (um)           Use
 ==========  ==================  =============================================
-first       291.6 × 162.0       current transmit queue
-narrow      274.104 × 162.0     after the transmit queue grows by an east
+first       315.4 × 176.2       current transmit queue
+narrow      296.48 × 176.2      after the transmit queue grows by an east
                                 strip of 6% of the width
 ==========  ==================  =============================================
 
@@ -124,8 +126,8 @@ Side              Ports
 ================  ===================================================
 west              ``s_raster_``, ``core_clk``, ``core_rst_n``
 east              ``m_packet_``
-north             ``fbus_n_``, ``fab_clk``, between x = 88 and 200 um
-south             ``fbus_s_`` between x = 90 and 200 um, ``ring_``,
+north             ``fbus_n_``, ``fab_clk``, between x = 89 and 194.3 um
+south             ``fbus_s_`` between x = 90 and 194.3 um, ``ring_``,
                   ``ring_clk`` and ``ring_rst_n`` between x = 240 and
                   265 um, and the scan ports below x = 35 um
 ================  ===================================================
@@ -133,5 +135,6 @@ south             ``fbus_s_`` between x = 90 and 200 um, ``ring_``,
 In the narrow outline every north, south and west pin keeps its
 coordinates, and the east pins move in with the edge in the same order and
 spacing. No north or south pin lies in the east strip, so the through-bus
-wiring above and below the block is the same for both outlines. The block's
+wiring above and below the block is the same for both outlines. Each bus bit
+has its north and south pins at the same x, at a pitch of 0.192 um. The block's
 supply pins are its M9 straps, and signal routing uses M1 to M7 only.

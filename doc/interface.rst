@@ -19,7 +19,7 @@ Port                   Dir  Width  Clock       Meaning
 ``ring_clk``           in   1                  ring clock, 10 ns
 ``ring_rst_n``         in   1      async       ring node reset, active low
 ``s_raster_tdata``     in   256    core        raster octets, octet 0 in bits 7:0
-``s_raster_tkeep``     in   32     core        not checked, padding is never read
+``s_raster_tkeep``     in   32     core        not read, padding is never read
 ``s_raster_tuser``     in   5      core        [2:0] stream, [3] line start, [4] frame start
 ``s_raster_tlast``     in   1      core        last beat of a line
 ``s_raster_tvalid``    in   1      core
@@ -66,13 +66,17 @@ start sets it. Every beat accepted on the port is judged by the first rule
 that applies to it:
 
 #. The stream is disabled. The beat is dropped and ``DROPPED`` counts it.
+#. The beat is a frame start with the wrong ``tlast``, which is set when
+   the line has more than one beat or clear when it has one. The beat is
+   dropped, ``DROPPED`` and ``LINE_ERRORS`` count it and
+   SYNCED is cleared. This holds whether or not SYNCED was set.
 #. The beat is a frame start. It begins a new frame at row 0 and sets
    SYNCED. If the stream's previous frame is incomplete, this is a frame cut
    (see below).
 #. SYNCED is clear. The beat is dropped and ``DROPPED`` counts it.
 #. ``FRAME_LINES`` lines of the frame are already complete. The beat is
    dropped, ``DROPPED`` and ``LINE_ERRORS`` count it and SYNCED is cleared,
-   so the following beats fall under rule 3.
+   so the following beats fall under rule 4.
 #. The beat breaks the line rules. A line's first beat lacks ``tuser[3]``, a
    later beat has it, ``tlast`` comes before the line's last beat, or the
    last beat lacks it. The beat is dropped, ``DROPPED`` and ``LINE_ERRORS``
@@ -184,7 +188,8 @@ Register ring
 Ring words are 32 bits, qualified by ``ring_i_valid``. A message is exactly
 two words on consecutive valid cycles, a header word and then a data word.
 The node keeps its framing by position: the first valid word after a ring
-reset is a header, and words alternate from then on.
+reset is a header, and words alternate from then on. Words in the first two
+``ring_clk`` cycles after ``ring_rst_n`` rises are still ignored.
 
 ======  ========  ===========================================================
 Bits    Field     Meaning
@@ -220,8 +225,8 @@ that carries ``ring_node_id``, the request's tag and its address:
 * Otherwise the node accepts the request and starts the access. When the
   core answers, the completion response is READ_OK with the data, WRITE_OK,
   or ERROR for a refused access. When the node sees a core reset before the
-  core's answer, the response is ERROR and the access is not performed after
-  the reset.
+  core's answer, or in the same cycle, the response is ERROR, and the access
+  is not performed after the reset.
 
 An in-place answer takes the two output slots that the request would have
 taken if forwarded, two cycles behind it. A completion response waits for
@@ -234,10 +239,10 @@ the handshake with the core has returned to idle.
 Register map
 ------------
 
-Stream *s* (0 to 7) has its registers at 0x40 × *s* plus the offset below.
-The global registers follow at 0x200. A request to any other address is
-answered ERROR. Every register resets to zero, except ``ID`` and ``CONFIG``,
-which are constants.
+Stream *s* (0 to 7) has its registers at 0x40 × *s* plus the offset below. The
+global registers follow at 0x200. A request to any other address, including
+offset 0x3C of a stream, is answered ERROR. Every register resets to zero,
+except ``ID`` and ``CONFIG``, which are constants.
 
 ======  ===================  ======  ===================================  ====================
 Offset  Name                 Access  Bits                                 While enabled
@@ -269,9 +274,12 @@ Offset  Name                 Access  Bits                                 While 
 
 Unused bits read as zero and are ignored on a write. ``TIMESTAMP`` reads the
 accumulator's current integer part and ``SEQ`` the next packet's number.
-``BUSY`` is set while a packet of the stream is picked and not yet sent, or
-while its raster beats are in the write queues. ``SYNCED`` is the SYNCED state
-of the raster input. A refused write changes nothing and is answered ERROR.
+``BUSY`` is set from the pick of a packet of the stream until its last beat
+has reached the output queue, and while raster beats of the stream are
+accepted and not yet committed. ``SYNCED`` is set by the first frame start
+that the raster input accepts after the stream is enabled, and stays set until
+the next enable. Unlike the SYNCED state of the raster input, a line error
+does not clear it. A refused write changes nothing and is answered ERROR.
 Writes to ``STATUS``, ``ID`` and ``CONFIG`` are answered WRITE_OK and change
 nothing.
 
@@ -336,9 +344,11 @@ core        ``s_raster_tready`` and ``m_packet_tvalid`` are low during the
             the three ring cycles after ``core_rst_n`` rises may also be
             answered ERROR.
 ring        ``ring_o_valid`` is low during the reset and ring words are
-            ignored, neither answered nor forwarded. An access in progress
-            gets no response, but a write that the core had already
-            performed stays performed. Packets and raster input carry on.
+            ignored, neither answered nor forwarded, until two ``ring_clk``
+            cycles after ``ring_rst_n`` rises. An access in progress gets no
+            response. A write that the core has already started is
+            performed, and stays performed. Packets and raster input carry
+            on.
 ==========  ===================================================================
 
 The through-bus has no reset. ``fbus_s_`` is ``fbus_n_`` delayed by two
@@ -377,6 +387,6 @@ core in reset
 a frame start while an older cut of the     The frame start waits at the head of the input
 stream is pending                           and holds the port until the older cut is taken.
 packets of two ready streams                Round robin over the streams.
-``m_packet_tready`` low and beats in        The beats wait in the output FIFO and none is
+``m_packet_tready`` low and beats in        The beats wait in the output queue and none is
 flight                                      lost.
 ==========================================  ==================================================

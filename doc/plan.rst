@@ -15,15 +15,20 @@ document. What the neighbors must do is in the PKTZ Integration Notes.
 Parameters
 ----------
 
-===============  =========  ==================================================
-Name             Value      Meaning
-===============  =========  ==================================================
-``NUM_BANKS``    16         SRAM banks, ``fakeram_256x64``, 256 rows of 64 bits
-``NUM_STREAMS``  8          output streams, each with its own ring
-``WQ_DEPTH``     4          words in each bank's write queue
-``POS_BITS``     16         width of the free-running beat positions
-``TAG_BITS``     6          commit tags, at most 32 beats uncommitted
-===============  =========  ==================================================
+================  =========  =================================================
+Name              Value      Meaning
+================  =========  =================================================
+``NUM_BANKS``     16         SRAM banks, ``fakeram_256x64``, 256 rows of 64 bits
+``NUM_STREAMS``   8          output streams, each with its own ring
+``WQ_DEPTH``      4          words in each bank's write queue, head included
+``POS_BITS``      16         width of the free-running beat positions
+``TAG_BITS``      6          commit tags, at most 31 beats uncommitted
+``SKID_DEPTH``    3          raster beats in the skid buffer
+``HDR_DEPTH``     4          packet headers waiting in the header unit
+``QUEUE_DEPTH``   8          beats in the output queue, ahead of the output
+                             register
+``CREDIT_LIMIT``  9          beats issued at G0 and not yet transferred
+================  =========  =================================================
 
 The RTL accepts ``NUM_BANKS`` values that are multiples of four. Counts
 from 14 to 20 are allowed after the first synthesis, but a count that is not
@@ -71,9 +76,15 @@ The figure comes from the slowest logic that each reset must clear.
   synchronizer and one more to end the pending access. Three ring periods
   cover that, and at 31 core cycles they also cover the core side.
 * Ring reset. The first ring edge in reset drops the handshake request. The
-  core drops its acknowledge within about four core cycles, and the ring
-  side needs two more ring edges to see it low. With three ring periods the
-  handshake is idle when the node leaves reset.
+  core finishes an access that it has already started, which takes at most
+  nine core cycles, and drops its acknowledge two core cycles after it sees
+  the request low. The ring side needs two more ring edges to see the
+  acknowledge low. With three ring periods the handshake is idle when the
+  node leaves reset.
+
+The reset synchronizer holds the domain in reset for two more edges after
+the port rises. The ring node therefore ignores the words of the first two
+ring cycles after ``ring_rst_n`` rises, and the ring master waits three.
 
 What a reset of one domain alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +103,7 @@ core        Every core register returns to its reset value, so every stream is
 ring        The ring node returns to idle and a pending access or response is
             lost. ``ring_o_valid`` is low and input words are neither taken nor
             forwarded while the reset lasts. A write that the core has already
-            performed stays performed. Core traffic carries on.
+            started is performed and stays performed. Core traffic carries on.
 fabric      There is none. Two ``fab_clk`` cycles of the idle control word
             flush the bus.
 ==========  ===================================================================
@@ -110,7 +121,8 @@ Mode       Conditions
 In ``test_mode`` each reset synchronizer is bypassed, so the domain reset is
 the inverted port. Every flop except the reset synchronizers and the first
 stage of each synchronizer is a scan flop, in sixteen chains that each stay
-inside one clock domain. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
+inside one clock domain: thirteen on ``core_clk``, two on ``fab_clk`` and
+one on ``ring_clk``. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 the ``pktz_clock_gate`` wrapper, with ``SE`` on ``scan_en``.
 
 Data path
@@ -130,14 +142,14 @@ G1      bank slices             grant, row mux, SRAM access
 G2      crossbar, first stage   read word steered to its lane, registered at
                                 the pin channel's mouth
 G3      crossbar, second stage  five lanes ORed, registered at the rotator
-G4      rotator                 word shift
-G5      rotator                 byte shift, merged with the kept word
+G4      rotator                 lanes and decoded byte selects registered
+G5      rotator                 tail and head byte selects, merged
 G6      header unit             header octets merged, ``tkeep`` formed
-G7      output                  output FIFO and ``m_packet_`` register
+G7      output                  output queue and ``m_packet_`` register
 ======  ======================  ==============================================
 
 A beat registered at G0 in cycle *t* is presented on ``m_packet_tdata`` in
-cycle *t* + 7 when the output FIFO is empty. The limit is 12
+cycle *t* + 7 when the output queue is empty. The limit is 12
 cycles. The grant path, from the G0 request register to the SRAM address
 pins, is one cycle. A register on it would add a cycle to every read and
 break the rule that a read never waits, so it is not pipelined.
@@ -145,22 +157,34 @@ break the rule that a read never waits, so it is not pipelined.
 Raster ingress
 ~~~~~~~~~~~~~~
 
-Raster beats enter an input register and a skid buffer at the west edge.
-``s_raster_tready`` is a registered "skid buffer has room", so it does not
-depend on the beat's ring. A beat is accepted into the banks when its ring
-has room, each of its four write queues has room and a commit tag is free.
-Otherwise it waits at the head of the skid buffer and holds back the beats
-behind it. Only an enabled, synchronized stream can stall the port this way,
-because beats of a disabled stream, and of an enabled stream that has not
-yet seen a frame start, are counted and dropped (R6). The ingress checks each
-line against the stream's line length. The rules are in the PKTZ Interface
+Raster beats enter an input register and a skid buffer of ``SKID_DEPTH``
+beats at the west edge. The input register loads every cycle, so no gate
+sits between a pin and its flop. ``s_raster_tready`` is a registered "skid
+buffer has room", which counts the beat in the input register and one more
+that may arrive, so it does not depend on the beat's ring. ``s_raster_tkeep``
+is not read. A beat is accepted into the banks when its ring has room, each
+of its four write queues has room and a commit tag is free. Otherwise it
+waits at the head of the skid buffer and holds back the beats behind it.
+Only an enabled, synchronized stream can stall the port this way, because
+beats of a disabled stream, and of an enabled stream that has not yet seen a
+frame start, are counted and dropped (R6). The ingress checks each line
+against the stream's line length. The rules are in the PKTZ Interface
 document, section Raster input.
+
+The queue room that the ingress sees does not yet count the push of the
+cycle in which it is read. A beat bound for the same four banks as the beat
+accepted just before it therefore waits one cycle, so a queue never
+overflows.
 
 Each stream keeps a write position ``wpos``, a commit position ``cpos`` and
 a release position ``rel_pos``, all free-running 16-bit beat counts compared
 modulo 2\ :sup:`16`. A ring has room while ``wpos - rel_pos`` is below its
-size in beats. Beats commit in order, at most one a cycle, when none of their
-words is left in a write queue. The gather reads committed beats only.
+size in beats. Every accepted beat takes a commit tag, and at most 31 tags
+are in flight. Beats commit in order, at most one a cycle, when none of their
+words is left at the head of a write queue. The gather reads committed
+beats only. The ingress takes beats of a stream from the cycle after its
+enable rises, and ring room two cycles later, so a release position left
+from an earlier enable is never used.
 
 Bank organisation and addressing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,18 +209,27 @@ Bank scheduling
 ~~~~~~~~~~~~~~~
 
 Each bank has its own slice with a write queue of ``WQ_DEPTH`` words, each
-word held with its row and commit tag. A raster beat pushes its four words
-into four queues in the same cycle. In every cycle each slice does one of the
-following, in this order of priority:
+word held with its row and commit tag. The head word sits in its own
+register, which drives the SRAM write data and the address mux, and the
+other three wait behind it on gated clocks. A raster beat pushes its four
+words into four queues in the same cycle. In every cycle each slice does one
+of the following, in this order of priority:
 
 #. A gather read, when the registered G0 request names the bank.
 #. A write of the head of its queue, when the queue is not empty.
 #. Nothing, with ``ce_in`` low.
 
 Reads always win, so a gather read never waits and the latency above holds.
-A write that loses waits in its queue. The queue room that the ingress sees
-depends on registered state only, so a word popped in a cycle frees its entry
-for the next cycle's push.
+The G0 request arrives over about 150 um of wire late in the cycle, so it
+passes one mux level to the macro pins, and everything from the queue side
+is a register output. A write that loses waits in its queue. The queue room
+that the ingress sees depends on registered state only, so a word popped in
+a cycle frees its entry for the next cycle's push.
+
+The head register's valid flag clears only at the first edge at which the
+core reset is seen, so a queued head word is still written in that cycle.
+This is harmless, because the rings are empty after a core reset and no SRAM
+contents are read before they are written again.
 
 The queue depth comes from the reference model (``model/pktz_model.py``),
 which runs the scheduling of the sustained workload cycle by cycle. The
@@ -207,9 +240,12 @@ Gather
 
 The packet scheduler picks streams round robin. A stream is ready when it is
 enabled, its committed data covers every beat that its next packet needs,
-the header FIFO has room and no other packet of the stream is being picked.
-It picks the next packet while the last beats of the previous one are still
-being issued, so no more than one idle cycle is expected between packets.
+the header FIFO has room and the descriptor register is free. The scheduler
+works out one packet at a time in about a dozen cycles, and hands it to the
+address generator through the descriptor register, so one packet is held
+ahead while the previous one is issued. The address generator loads the next
+descriptor in the cycle in which it issues the last beat of the previous
+packet, so packets follow each other without an idle cycle.
 
 The address generator issues one read window a beat. Inside a line a window
 is the next four words, and the rotator keeps the previous word. At a line
@@ -223,7 +259,15 @@ beat.
 
 The crossbar steers each bank word into its lane within the bank's pin
 channel and ORs the five lanes in the central channel. A bank that is not
-read drives zero into the OR.
+read drives zero into the OR. The mouth registers load only after a read,
+because the macro output is undefined in other cycles, and a stale word is
+masked by its cleared lane selects.
+
+The rotator registers the five lanes at G4 together with one decoded select
+set for each output octet, to keep the fanout of each select low. At G5 each
+output octet takes two 8:1 byte selects, one from the tail (the kept word and
+lanes 0 to 3) and one from the head (lanes 1 to 4), and the merge picks
+between them at the tail's length.
 
 After the last read of a packet the stream's release position advances past
 every beat that later packets no longer need, which gives the ring room back
@@ -236,7 +280,9 @@ A frame start that arrives before the previous frame of its stream is
 complete is a frame cut. The ingress records its position in the ring
 (``cut_pos``) and goes on writing the new frame behind the old one. When the
 gather's next packet of the stream needs a beat at or beyond ``cut_pos``,
-the rest of the old frame is discarded. The gather restarts at row 0 of the
+the rest of the old frame is discarded. The cut is taken only when the
+stream has no packet picked and unreleased, so no read of the old frame is
+still pending when its beats are freed. The gather restarts at row 0 of the
 new frame, the release position jumps to ``cut_pos``, ``FRAME_CUTS`` counts
 one and the timestamp steps one frame. Packets of the old frame that lie
 wholly before the cut are sent as usual. A lost or short line therefore costs
@@ -257,12 +303,23 @@ groups, so no packet splits a pixel group, and the line length must be at
 least one payload, so a packet crosses at most one line end. The last packet
 of a frame ends at the frame end and sets the RTP marker.
 
-The output unit holds an output FIFO. The address generator issues a beat at
-G0 only with a credit, and the output unit gives a credit for every free FIFO
-entry not claimed by a beat in flight. Its depth is the seven beats in
-flight from G0 to G7, plus the cycle of credit return, plus one, so the full
+The header unit holds up to ``HDR_DEPTH`` packet headers. Its room flag
+comes from registered state. The scheduler pushes a header at each pick, and
+the first beat of the packet pops it at G6.
+
+The output unit holds an output queue of ``QUEUE_DEPTH`` beats ahead of the
+``m_packet_`` register. The address generator issues a beat at G0 only while
+``credit_ok`` is high, and it raises ``beat_issue`` in the cycle that loads
+G0, so the output unit counts the beat from that cycle until its transfer.
+At full rate eight beats are counted in every cycle, seven between G0 and the
+G6 register and one in the output register, and a ninth is being issued, so
+the limit is ``CREDIT_LIMIT``, nine beats. When ``m_packet_tready`` falls,
+the eight queue entries and the output register hold all nine, so the full
 rate holds with ``m_packet_tready`` high and no beat is lost when it falls
-(S2).
+(S2). Each queue entry keeps a 5-bit count
+of kept octets in place of ``tkeep``. The count is exact, because only a
+packet's last beat keeps fewer than 32 octets, and those are its low octets.
+The output unit has 2,435 flops.
 
 The ``m_packet_tuser[3]`` flag marks the first beat of every packet. A core
 reset can cut a packet short, and the transmit queue drops the fragment when
@@ -275,11 +332,26 @@ The node forwards ring messages and answers those addressed to its
 ``ring_node_id``. The ring has no ready, so the node never drops a word. Every
 request is answered exactly once, at once with RETRY when the node is busy
 (R3). An access crosses to the core by a four-phase request and acknowledge
-handshake through two-flop synchronizers, and the address and write data are
-held until the acknowledge. After a core reset the core serves only a
-request that it has first seen low, so an access cut by the reset is never
-replayed (R7). The read data register has no reset and is loaded only when a
-request is served, so a cleared value is never returned as a success (S4).
+handshake through two-flop synchronizers. The node loads the address and
+write data, then waits one ring cycle before it raises ``reg_req``, and
+holds them until the acknowledge. It stays busy while the synchronized
+acknowledge is high, so a new request cannot meet the old acknowledge.
+
+The core side serves a request in a pipeline of seven core cycles from the
+synchronized request to ``reg_ack``: capture, decode, stream select, scaling
+of the candidate settings, limit compares, decision and answer. After a core
+reset the core serves only a request that it has first seen low, so an
+access cut by the reset is never replayed (R7). ``reg_ack`` is reset.
+``reg_err`` and ``reg_rdata`` have no reset and are loaded only when a
+request is served, so a core reset never changes an answer that the node is
+still sampling and a cleared value is never returned as a success (S4). When
+the node sees ``core_down`` in the same cycle as the acknowledge, it answers
+ERROR, because the core reset has returned every register to its reset
+value.
+
+Each 32-bit counter keeps the carry out of its low half in a flop, and the
+34-bit timestamp accumulator adds in two 17-bit halves with the upper sum
+chosen by the lower carry. Both then fit one core cycle.
 
 Through-bus
 ~~~~~~~~~~~
@@ -320,6 +392,19 @@ The workload figures are defined as follows. The testbench reports both.
 ``packet_cycles``
    The largest count of cycles from a 1,200-octet packet's first beat to its
    last, inclusive, in the same window. The limit is at most 46.
+
+The workload run of the testbench on the RTL of commit 3442ae1 measured
+the following.
+
+===================  =============  ========
+Figure               Limit          Measured
+===================  =============  ========
+``beat_rate_pct``    at least 87.5  100.00
+``packet_cycles``    at most 46     39
+===================  =============  ========
+
+A rate of 100% means that every packet follows the one before it without an
+idle cycle, and a packet's 39 beats leave in 39 cycles.
 
 Write queue depth
 ~~~~~~~~~~~~~~~~~
@@ -362,54 +447,93 @@ The model leaves out the crossbar and rotator, which add latency but no bank
 traffic, and the credit loop, since ``m_packet_tready`` is high in the
 workload.
 
+Verification
+------------
+
+The self-checking testbench drives the block at its ports and checks every
+packet octet, response and counter against its own model of this
+specification. It is selected by ``+test=`` name.
+
+===================  ==========================================================
+Run                  What it covers
+===================  ==========================================================
+``workload``         eight streams at full demand, ``beat_rate_pct`` and
+                     ``packet_cycles``
+``formats``          the four formats on eight streams, three frames each
+``line_end``         2,700-octet lines and a line length for every residue
+                     modulo 32
+``backpressure``     random ``m_packet_tready`` stalls, and the gap between
+                     back-to-back packets of one stream
+``ring_wrap``        minimum rings, a refused ring below the minimum, sequence
+                     number wraps and 59.94 Hz timestamps
+``registers``        every register, refused writes, back-to-back requests
+                     and RETRY
+``core_reset``       core resets at random phases in mid-traffic, and a raster
+                     beat offered in the first cycle after each
+``ring_reset``       ring resets in mid-traffic and a write across each
+``reset_handshake``  a core reset in each ring cycle of a write and of a read
+``all_resets``       both resets together in each ring cycle of a write, from
+                     a random start state, with the through-bus checked
+``stream_errors``    disabled and newly enabled streams, lost, short and long
+                     lines, stray line starts and frame cuts
+``random``           random settings and traffic
+===================  ==========================================================
+
 Floorplan
 ---------
 
 The outline is sized for 42% utilization of cells and macros at an aspect
-ratio of 1.8 to 1.
+ratio of 1.8 to 1, from the first synthesis at 16 banks (first synthesis
+record in runs/). The flow takes the instance area from the cell and macro
+outlines in its database, which is 1% above the Liberty area of the
+synthesis report.
 
 ================================  =============================================
 Item                              Figure
 ================================  =============================================
 macro (``fakeram_256x64``)        16.72 × 42.00 um, 702.2 um²
 16 macros                         11,236 um²
-cells, estimate                   8,500 um² (size table below)
-area at 42%                       (11,236 + 8,500) / 0.42 = 46,990 um²
-height                            √(46,990 / 1.8) = 161.6 um, rounded to 600
-                                  rows of 0.27 um = 162.0 um
-width                             1.8 × 162.0 = 291.6 um (5,400 sites)
-utilization at that outline       41.8%
+cells and macros, synthesis       22,668 um² (Liberty), 22,897 um² (outlines)
+core area at 42%                  22,897 / 0.42 = 54,517 um²
+core height                       √(54,517 / 1.8) = 174.0 um, rounded to 644
+                                  rows of 0.27 um = 173.88 um
+core width                        54,517 / 173.88 = 313.5 um, rounded to
+                                  5,800 sites of 0.054 um = 313.2 um
+outline                           core plus a 1.08 um margin, 315.4 × 176.2 um
+utilization at that outline       22,897 / 54,459 = 42.0%
 ================================  =============================================
 
-The first synthesis replaces the cell area estimate, and the outline is then
-fixed for both revisions.
+The outline is fixed for both revisions at RTL freeze. The placement of the
+first synthesis came to 45.4% utilization.
 
 Macro rows
 ~~~~~~~~~~
 
-The banks sit in two rows of eight, flush with the north and south core
-edges, so each row is 42 um tall and the central channel between them is
-162.0 − 2 × 42.0 = 78.0 um tall. The SRAM pins are all on one 42 um edge of
-the macro (read data in the lower 18 um, write data above it, address and
-controls in the top 4 um). Macros are placed in pairs whose pin edges face one
-pin channel 16 um wide between them, and pairs abut back to back.
+The banks sit in two rows of eight, flush with the south and north core
+edges (y = 1.08 and 132.84 um), so each row is 42 um tall and the central
+channel between them is 132.84 − 43.08 = 89.76 um tall. The SRAM pins are
+all on one 42 um edge of the macro (read data in the lower 18 um, write data
+above it, address and controls in the top 4 um). Macros are placed in pairs
+whose pin edges face one pin channel 16 um wide between them, and pairs abut
+back to back.
 
-* A pair is 16.72 + 16 + 16.72 = 49.44 um wide, and four pairs make a row of
-  197.76 um, from x = 35.0 to 232.76 um.
+* A pair is 16.72 + 16 + 16.72 = 49.44 um wide on the site grid, and four
+  pairs make a row from x = 35.05 to 232.88 um.
 * North macros are placed MY and R0, so read data pins are nearest the
   central channel. South macros are placed R180 and MX for the same reason.
 * A pin channel is 16 × 42 = 672 um². It holds the two slices' grant logic
-  and row muxes, the G2 mouth register (128 flops) and the hold buffers of
-  the macro inputs (about 740), about 200 um² in all, or 30%. The write
-  queues do not fit there at a routable density and sit in the central
-  channel at the mouth of their pin channel (R10).
+  and row muxes, the G2 mouth registers and the hold buffers of the macro
+  inputs. The write queues do not fit there at a routable density and sit in
+  the central channel at the mouth of their pin channel (R10). The
+  placement of the first synthesis filled the eight pin channels to between
+  28% and 40%, against the floorplan check's limit of 70%.
 * The macros block M1 to M4 only, so M5 to M7 cross them.
 
 The 35 um west of the rows holds the raster ingress, so the input register
-sits within 30 um of the west edge. The 41.3 um between the rows' east end
-and the east strip (x = 232.76 to 274.10 um) holds the rotator, header unit,
-configuration registers and output FIFO, and the ring node east of the south
-row.
+sits within 30 um of the west edge. The 63.6 um between the rows' east end
+and the east strip (x = 232.88 to 296.48 um) holds the rotator, header unit,
+configuration registers and output queue, and the ring node east of the
+south row.
 
 Central channel
 ~~~~~~~~~~~~~~~
@@ -425,38 +549,42 @@ Through-bus stage 1 is placed by script in a band along the top of the
 channel and stage 2 along its bottom, each bit in line with its pins. The
 bus port buffers go into the same bands, not into the pin channels below the
 pins. A band of 544 scan flops and 544 buffers is about 250 um², about 4 um
-tall over the bus's 110 um at 60% density. The bus wires run straight on M5
+tall over the bus's 104 um at 60% density. The bus wires run straight on M5
 and M7, and the crossbar lanes run east on M4 and M6.
 
 East strip and second outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The east strip is 6% of the width, 0.06 × 291.6 = 17.496 um (324 sites), from
-x = 274.104 um to the east edge. It holds no macro and no north or south pin.
+The east strip is 6% of the width, 0.06 × 315.4 = 18.92 um, from x = 296.48
+um to the east edge. It holds no macro and no north or south pin.
 
-The second outline is 274.104 × 162.0 um. It starts from the first outline's
+The second outline is 296.48 × 176.2 um. It starts from the first outline's
 scan-inserted netlist and keeps every macro and every north, south and west
 pin at its coordinates. East pins move in with the edge and keep their order
-and spacing. Its utilization at the estimate is 19,736 / 44,405 = 44.4% at
-the start, and repair buffers raise it towards 48%.
+and spacing. Its core is 294.28 × 173.88 = 51,170 um², so its utilization is
+22,897 / 51,170 = 44.7% at the start, and repair buffers raise it towards
+48%.
 
 Pins
 ~~~~
 
-============  ============================================  =====  ============  =======
-Side          Ports                                         Pins   Span (um)     Layers
-============  ============================================  =====  ============  =======
-west          ``s_raster_*``, ``core_clk``, ``core_rst_n``  298    y 0 to 162    M4, M6
-east          ``m_packet_*``                                295    y 0 to 162    M4, M6
-north         ``fbus_n_*``, ``fab_clk``                     545    x 88 to 200   M5, M7
-south         ``fbus_s_*``                                  544    x 90 to 200   M5, M7
-south         ``ring_*``, ``ring_clk``, ``ring_rst_n``      76     x 240 to 265  M5, M7
-south         ``scan_*``, ``test_mode``                     34     x 2 to 33     M5, M7
-============  ============================================  =====  ============  =======
+============  ============================================  =====  ================  =======
+Side          Ports                                         Pins   Span (um)         Layers
+============  ============================================  =====  ================  =======
+west          ``s_raster_*``, ``core_clk``, ``core_rst_n``  298    y 31.1 to 145.1    M4, M6
+east          ``m_packet_*``                                295    y 31.6 to 144.5    M4, M6
+north         ``fbus_n_*``, ``fab_clk``                     545    x 89.0 to 194.3    M5, M7
+south         ``fbus_s_*``                                  544    x 90.0 to 194.3    M5, M7
+south         ``ring_*``, ``ring_clk``, ``ring_rst_n``      76     x 240 to 265      M5
+south         ``scan_*``, ``test_mode``                     34     x 2 to 33         M5
+============  ============================================  =====  ================  =======
 
-``core_clk`` and ``core_rst_n`` are at the middle of the west edge. Each
-through-bus bit has its north and south pins at the same x, which gives a
-pitch of 0.2 um, alternating between M5 and M7 (0.4 um on each layer).
+The west and east pins are centered on their edges at a pitch of 0.384 um,
+alternating between M4 and M6, with ``core_clk`` and ``core_rst_n`` at the
+middle of the west edge. Each through-bus bit has its north and south pins
+at the same x. The bus pins start at x = 90 um with a pitch of 0.192 um,
+alternating between M5 and M7 (0.384 um on each layer), and ``fab_clk`` sits
+1 um west of them.
 
 Power grid
 ----------
@@ -464,14 +592,24 @@ Power grid
 =======  ==========  =========================================================
 Layer    Direction   Use
 =======  ==========  =========================================================
-M1, M2   rails       standard cell rails on every row
-M5       vertical    straps, and the straps over each SRAM that join its M4
-                     supply pins
-M6       horizontal  straps
-M7       vertical    only the via stacks between M6 and M8
-M8       horizontal  straps, power only
-M9       vertical    straps, power only, and the block's supply pins
+M1, M2   rails       standard cell rails on every row, 0.018 um wide
+M5       vertical    strap pairs 0.12 um wide every 5.4 um, and pairs every
+                     2.7 um over each SRAM that join its M4 supply pins
+M6       horizontal  strap pairs 0.288 um wide every 5.4 um
+M7       vertical    strap pairs 0.544 um wide every 16 um, joining M6 to M8
+M8       horizontal  strap pairs 1.6 um wide every 16 um, power only
+M9       vertical    strap pairs 1.6 um wide every 16 um, power only, and the
+                     block's supply pins
 =======  ==========  =========================================================
+
+M7 was planned to carry only the via stacks between M6 and M8, which this
+grid departs from. OpenROAD's grid generator leaves the M6 and M8 straps
+unjoined when M7 holds via stacks alone (it stops with PDN-0179, unable to
+repair all channels), so M7 carries one narrow strap pair every 16 um, in
+line with the M9 straps. The pair covers 1.09 um of every 16 um of M7
+(6.8%), plus its spacing to the neighbouring tracks. The V6 and V8 via
+arrays are given wider cut pitches, because the default arrays break the cut
+spacing rules.
 
 Static IR drop must stay within 3% on each rail (VDD and VSS), with every
 SRAM taken at 3 mW, so the sixteen macros alone draw 48 mW. The block is one
@@ -484,7 +622,7 @@ Clock plan
 ----------
 
 Each clock tree is built for its own sinks with LVT buffers. The core tree
-serves about 16,000 flops and the 16 SRAM clock pins. The SRAM clock pins
+serves about 19,400 flops and the 16 SRAM clock pins. The SRAM clock pins
 are taken off the tree during tree synthesis and hung on the nearest leaf
 buffers afterwards, so each macro is clocked with its slice's registers and
 the grant path sees little skew. The fabric tree feeds the two bus bands
@@ -546,30 +684,41 @@ used only where a path needs it, on at most 32% of instances.
 Size
 ----
 
-Every figure in this table is an estimate until the first synthesis at 16
-banks replaces it.
+The figures below come from the first synthesis at 16 banks, flat, at the
+slow corner (first synthesis record in runs/). It has 77,875 cells including
+the 16 macros, 22,668 um² of Liberty area and 20,635 flops, and 11.8% of its
+cells are SLVT.
 
-=======================================  ==========  ======
-Unit                                     Flip-flops  Cells
-=======================================  ==========  ======
-raster ingress and ring pointers         600         2,500
-bank slices with write queues            4,900       11,000
-crossbar                                 1,344       6,000
-rotator                                  800         6,000
-packet scheduler and address generator   800         4,000
-header unit                              1,000       5,000
-output FIFO, about 10 beats of 294 bits  2,950       4,300
-configuration and ring node              2,000       5,500
-through-bus                              1,088       1,300
-total                                    15,500      45,600
-=======================================  ==========  ======
+========================================  ==========
+Unit                                      Flip-flops
+========================================  ==========
+configuration registers                   3,530
+output queue and register                 2,651
+raster ingress and ring pointers          2,518
+packet scheduler                          1,855
+crossbar (1,024 mouth, 320 lane, 176      1,520
+control)
+through-bus                               1,088
+header unit                               970
+rotator                                   694
+address generator                         421
+register ring node                        168
+bank slices, 16 × 326                     5,216
+reset synchronizers                       4
+total                                     20,635
+========================================  ==========
+
+The RTL has changed in two units since that run. The output unit now keeps a
+kept-octet count in place of ``tkeep`` and has 2,435 flops, and the
+configuration registers gain 32 flops for the carries of their counters.
 
 The specification's 50,000 instances count the cells and macros of the
 routed block, without tap, fill and decap cells (R9). The instance estimate
 is the synthesized cells, plus five hold buffers on each SRAM input (74
-inputs, 5,920 buffers at 16 banks), a buffer at each port (about 1,780) and a
-clock buffer for about every twenty sinks (about 780). With the output FIFO
-that is about 54,100 instances. 16 banks stays unless the first synthesis
-misses 50,000 by more than a bank pair's worth (about 2,200 instances), and
-the FIFO is the first place to recover area, for example by storing a
-byte count in place of the 32-bit ``tkeep``.
+inputs, 5,920 buffers at 16 banks), a buffer at each port (about 1,790) and a
+clock buffer for about every twenty sinks (about 1,030). That is about
+86,600 instances, which misses 50,000 by far more than a bank pair's worth
+(about 2,200 instances), so no bank count from 14 to 20 brings the block to
+that figure. The excess is in the flops, 20,635 against the 15,500 of the
+planning estimate, and in the logic that loads and selects them. The block is
+built at 16 banks.

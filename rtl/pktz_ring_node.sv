@@ -250,7 +250,8 @@ module pktz_ring_node (
         end
 
         // A core reset seen together with the acknowledge also ends in ERROR,
-        // because the core may already have cleared reg_err.
+        // because the reset has already restored every register the access
+        // could have changed.
         ACCESS_REQUEST: begin
           if (core_down) begin
             access_state <= ACCESS_RELEASE;
