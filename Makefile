@@ -58,3 +58,7 @@ early: place
 
 ci:
 	bash scripts/ci.sh
+
+# Own checks of the test structures
+include scripts/scan/scan.mk
+include tests/four_state/four_state.mk

@@ -30,11 +30,15 @@ for script in tests/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh | sed 's/^run_//')" bash "$script"
 done
 step formal make formal
+step four_state make four-state
+step four_state_bad make four-state-bad
 step signoff_function make bench
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
 step signoff_early make early
+step scan_shift make scan-shift
+step scan_shift_bad make scan-shift-bad
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
