@@ -1447,6 +1447,12 @@ module pktz_tb;
     if (value != 32'(ref_cuts[s])) begin
       fail($sformatf("stream %0d FRAME_CUTS is %0d, expected %0d", s, value, ref_cuts[s]));
     end
+
+    // expect an idle stream once drained
+    reg_read(stream_reg(s, REG_STATUS), value);
+    if (value[0]) begin
+      fail($sformatf("stream %0d STATUS.BUSY set with no packet or raster beat in flight", s));
+    end
   endtask
 
   task automatic check_all_counters();
@@ -1593,6 +1599,26 @@ module pktz_tb;
     end
     note($sformatf("%0d packets checked", out_packets_total));
     check_all_counters();
+
+    // start every packet in one bank
+    // A 384-octet packet's last read window takes the first two words of the next one, so every packet
+    // boundary reads two banks twice in a row. The long first line leaves 23 beats in each ring, which
+    // starts every later packet in bank 12 while the interleaved raster beats queue their writes behind.
+    dma_gap_pct = 0;
+    ready_mode = READY_HIGH;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      stream_disable(s);
+      stream_configure(s, 1, 256, 2, 64, 32 * s, 32, ref_seq[s], 32'h0100_0000 * s);
+      stream_enable(s);
+      dma_fault[s] = FAULT_LONG_LINE;
+      stream_send(s, -1);
+    end
+    note("eight streams with every packet starting in bank 12, raster beats interleaved");
+    repeat (6000) @(posedge core_clk);
+    stop_traffic();
+    drain(20000, "packets starting in one bank");
+    note($sformatf("%0d packets checked", out_packets_total));
+    check_all_counters();
   endtask
 
   // find line with residue
@@ -1716,38 +1742,44 @@ module pktz_tb;
 
     // set minimum rings
     stream_configure(0, 0, 1920, 2, 240, 0, 10, 32'h0001_FFF0, 32'h0000_0000);
-    stream_configure(1, 0, 24, 1, 12, 10, 1, 32'hFFFF_FFF8, 32'hFFFF_F000);
+    stream_configure(1, 3, 400, 2, 100, 22, 8, 32'h1234_FFFC, 32'h0000_0001);
     stream_configure(2, 2, 720, 3, 80, 11, 11, 32'h0000_FFFE, 32'h7FFF_FFF0);
-    stream_configure(3, 3, 400, 2, 100, 22, 8, 32'h1234_FFFC, 32'h0000_0001);
+    stream_configure(4, 0, 24, 1, 12, 10, 1, 32'hFFFF_FFF8, 32'hFFFF_F000);
+
+    // set a large ring
+    // Its 800 beats take ring positions past 512, and it ends at row 240, short of the last row.
+    stream_configure(3, 0, 1920, 8, 240, 40, 200, 32'h0000_4000, 32'h0004_0000);
 
     // refuse small rings
     reg_write(stream_reg(0, REG_RING), {15'h0, 9'd9, 8'd0}, KIND_ERROR);
     reg_write(stream_reg(0, REG_RING), {15'h0, 9'd10, 8'd250}, KIND_ERROR);
     reg_check(stream_reg(0, REG_RING), {15'h0, 9'd10, 8'd0}, "RING after refused writes");
-    reg_write(stream_reg(1, REG_PAYLOAD_PGROUPS), 32'd14, KIND_ERROR);
-    reg_check(stream_reg(1, REG_PAYLOAD_PGROUPS), 32'd12, "PAYLOAD_PGROUPS after a refused write");
-    reg_write(stream_reg(1, REG_RING), {15'h0, 9'd0, 8'd10}, KIND_ERROR);
+    reg_write(stream_reg(4, REG_PAYLOAD_PGROUPS), 32'd14, KIND_ERROR);
+    reg_check(stream_reg(4, REG_PAYLOAD_PGROUPS), 32'd12, "PAYLOAD_PGROUPS after a refused write");
+    reg_write(stream_reg(4, REG_RING), {15'h0, 9'd0, 8'd10}, KIND_ERROR);
     note("ring one row below the minimum refused");
 
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 5; s++) begin
       stream_enable(s);
     end
     stream_send(0, 8);
-    stream_send(1, 150);
+    stream_send(1, 8);
     stream_send(2, 9);
     stream_send(3, 8);
+    stream_send(4, 150);
     note("minimum rings, many wraps, sequence numbers across 16 and 32 bits, 59.94 Hz timestamps");
+    note("stream 3 on a 200-row ring, 1200 beats through 800");
     drain(120000, "ring wrap");
 
     // check 59.94 Hz timestamp
     expected_ts = 32'hFFFF_F000 + 32'((150 * 64'd6006) >> 2);
-    if (ref_ts[1][33:2] != expected_ts) begin
-      fail($sformatf("reference timestamp 0x%08x after 150 frames, expected 0x%08x", ref_ts[1][33:2], expected_ts));
+    if (ref_ts[4][33:2] != expected_ts) begin
+      fail($sformatf("reference timestamp 0x%08x after 150 frames, expected 0x%08x", ref_ts[4][33:2], expected_ts));
     end
-    reg_check(stream_reg(1, REG_TIMESTAMP), expected_ts, "stream 1 TIMESTAMP after 150 frames");
-    reg_check(stream_reg(1, REG_SEQ), 32'hFFFF_FFF8 + 32'd150, "stream 1 SEQ after 150 packets");
+    reg_check(stream_reg(4, REG_TIMESTAMP), expected_ts, "stream 4 TIMESTAMP after 150 frames");
+    reg_check(stream_reg(4, REG_SEQ), 32'hFFFF_FFF8 + 32'd150, "stream 4 SEQ after 150 packets");
     reg_check(stream_reg(0, REG_SEQ), ref_seq[0], "stream 0 SEQ");
-    note($sformatf("stream 1 timestamp 0x%08x after 150 frames", expected_ts));
+    note($sformatf("stream 4 timestamp 0x%08x after 150 frames", expected_ts));
     check_all_counters();
   endtask
 
@@ -1984,6 +2016,51 @@ module pktz_tb;
     end
   endtask
 
+  // resets in test_mode
+  // The synchronizers are bypassed, so each domain must enter and leave reset at the first edge.
+  task automatic check_test_mode();
+    test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #(core_period / 4);
+    if (!s_raster_tready) begin
+      fail("s_raster_tready low in test_mode with core_rst_n high");
+      $display("BENCH FAIL the core stays in reset, run stopped");
+      $finish;
+    end
+    reg_check(REG_ID, ID_VALUE, "ID in test_mode");
+    reg_write(stream_reg(2, REG_SSRC), 32'h1234_5678);
+    note("test_mode raised, core and node answer");
+
+    // pulse core reset
+    @(posedge core_clk);
+    #(core_period / 4);
+    core_reset_begin();
+    @(posedge core_clk);
+    #(core_period / 4);
+    if (s_raster_tready) begin
+      fail("s_raster_tready high one core edge after core_rst_n fell in test_mode");
+    end
+    #30.0;
+    core_reset_end();
+    @(posedge core_clk);
+    #(core_period / 4);
+    if (!s_raster_tready) begin
+      fail("s_raster_tready low one core edge after core_rst_n rose in test_mode");
+    end
+
+    // read back after both resets
+    repeat (4) @(posedge ring_clk);
+    reg_check(REG_ID, ID_VALUE, "ID after a core reset in test_mode");
+    ring_reset_pulse(3);
+    wait (ring_high_edges >= 4);
+    reg_check(REG_ID, ID_VALUE, "ID after a ring reset in test_mode");
+    reg_check(stream_reg(2, REG_SSRC), 32'h0, "SSRC after a core reset in test_mode");
+
+    test_mode = 1'b0;
+    repeat (3) @(posedge core_clk);
+    note("core and ring resets in test_mode act at the first edge");
+  endtask
+
   task automatic test_core_reset();
     int tag;
     int write_tag;
@@ -1996,6 +2073,7 @@ module pktz_tb;
     dma_gap_pct = 0;
     ready_mode = READY_RANDOM;
     ready_pct = 80;
+    check_test_mode();
 
     for (int round = 0; round < 3; round++) begin
       start_traffic(0, 4);
@@ -2283,7 +2361,9 @@ module pktz_tb;
     fault_mid_frame(0, FAULT_LONG_LINE);
     fault_mid_frame(4, FAULT_MID_LINE_START);
     repeat (5000) @(posedge core_clk);
+    note("frame cut on stream 0, long line on 3");
     fault_mid_frame(0, FAULT_NEW_FRAME);
+    fault_mid_frame(3, FAULT_LONG_LINE);
     repeat (3000) @(posedge core_clk);
     stop_traffic();
     drain(40000, "stream errors");
@@ -2291,7 +2371,7 @@ module pktz_tb;
       note($sformatf("stream %0d: %0d packets, %0d dropped, %0d line errors, %0d frame cuts", s,
                      out_packets[s], ref_dropped[s], ref_line_errors[s], ref_cuts[s]));
     end
-    if (ref_cuts[2] == 0 || ref_cuts[3] == 0 || ref_line_errors[3] == 0 || ref_line_errors[0] == 0
+    if (ref_cuts[2] == 0 || ref_cuts[3] == 0 || ref_line_errors[3] < 2 || ref_line_errors[0] == 0
         || ref_line_errors[4] == 0 || ref_cuts[0] < 2) begin
       fail("a fault was not seen by the reference as planned");
     end
@@ -2337,6 +2417,14 @@ module pktz_tb;
     end
     drain(80000, "random");
     check_all_counters();
+
+    // disable and enable each idle stream
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      stream_disable(s);
+      stream_enable(s);
+      reg_check(stream_reg(s, REG_STATUS), 32'h0, "STATUS after enabling an idle stream again");
+    end
+    note("every idle stream disabled and enabled again");
   endtask
 
   // watchdog
