@@ -64,6 +64,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(PKTZ_FLOW)/bands.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PKTZ_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PKTZ_FLOW)/supplies.tcl
 
 # Routing layers: M8 and M9 carry power alone
 export MIN_ROUTING_LAYER     = M2

@@ -295,6 +295,43 @@ foreach port $ports {
 }
 report_check "chain coverage" [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in chains"
 
+# Supply pins of every instance on a supply net
+set floating 0
+set first_floating ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr floating
+      if {$first_floating eq ""} { set first_floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+report_check "supply pins" [expr {$floating == 0}] [expr {$floating ? "$floating unconnected, first $first_floating" : "all on VDD or VSS"}]
+
+# Macros inside the core and apart
+set macro_problems {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_problems "[$macro getName] outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro || [string compare [$other getName] [$macro getName]] <= 0} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend macro_problems "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+report_check "macro placement" [expr {[llength $macro_problems] == 0}] [expr {[llength $macro_problems] ? [lindex $macro_problems 0] : "inside the core, no overlap"}]
+
+# Legal cell placement
+set legal [expr {![catch {check_placement} message]}]
+report_check "legal placement" $legal [expr {$legal ? "check_placement clean" : [string range $message 0 120]}]
+
 if {$failures} {
   puts "Floorplan check: $failures failed"
   exit 1
