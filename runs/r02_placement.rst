@@ -58,4 +58,12 @@ scan chains              13 core (1,476 to 1,491 flops), 2 fabric (544), 1 ring 
 rows and orientations, the east strip, pin sides and layers, bus pins in line,
 pin-channel density, synchronizers left out of scan and the sixteen chains.
 
+The supply check was added to ``make check-floorplan`` after this run. On the
+same database it failed: 12,450 supply pins of buffers that placement had
+added had no supply net, because the global connections are applied only when
+the grid is built. A ``global_connect`` after detailed placement
+(``flow/supplies.tcl``) joins them. Detailed placement was run again with it
+on the same global placement, the slacks above did not move, and the check
+passes.
+
 Not run here: clock tree, routing, and hold at the fast corner after the tree.
