@@ -36,7 +36,7 @@ check-floorplan-bad: place
 # Function checks
 SIGNOFF = signoff run signoff/pktz.toml
 
-.PHONY: model-test unit formal bench mutants early ci
+.PHONY: model-test unit formal bench function early ci
 
 model-test:
 	python3 model/test_model.py
@@ -50,8 +50,8 @@ formal:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

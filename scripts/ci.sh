@@ -32,7 +32,7 @@ done
 step formal make formal
 step four_state make four-state
 step four_state_bad make four-state-bad
-step signoff_function make mutants
+step signoff_function make function
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
