@@ -459,24 +459,28 @@ Run                  What it covers
 ===================  ==========================================================
 ``workload``         eight streams at full demand, ``beat_rate_pct`` and
                      ``packet_cycles``
-``formats``          the four formats on eight streams, three frames each
+``formats``          the four formats on eight streams, three frames each,
+                     then short packets that all start in one bank so that
+                     its write queue fills
 ``line_end``         2,700-octet lines and a line length for every residue
                      modulo 32
 ``backpressure``     random ``m_packet_tready`` stalls, and the gap between
                      back-to-back packets of one stream
-``ring_wrap``        minimum rings, a refused ring below the minimum, sequence
-                     number wraps and 59.94 Hz timestamps
+``ring_wrap``        minimum rings, a 200-row ring, a refused ring below the
+                     minimum, sequence number wraps and 59.94 Hz timestamps
 ``registers``        every register, refused writes, back-to-back requests
                      and RETRY
-``core_reset``       core resets at random phases in mid-traffic, and a raster
-                     beat offered in the first cycle after each
+``core_reset``       resets in test mode, where they bypass the synchronizers,
+                     then core resets at random phases in mid-traffic, and a
+                     raster beat offered in the first cycle after each
 ``ring_reset``       ring resets in mid-traffic and a write across each
 ``reset_handshake``  a core reset in each ring cycle of a write and of a read
 ``all_resets``       both resets together in each ring cycle of a write, from
                      a random start state, with the through-bus checked
 ``stream_errors``    disabled and newly enabled streams, lost, short and long
                      lines, stray line starts and frame cuts
-``random``           random settings and traffic
+``random``           random settings and traffic, then every stream disabled
+                     and enabled again with STATUS.BUSY clear
 ===================  ==========================================================
 
 Floorplan
