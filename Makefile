@@ -33,6 +33,29 @@ check-floorplan-bad: place
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
+.PHONY: cts route finish views
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+finish: route
+	$(FLOW_MAKE) finish
+
+# Hand-off views, each corner in its own session
+VIEWS = $(CURDIR)/build/views
+
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/pktz.gds
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/pktz.sdc
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner PKTZ_VIEW_CORNER=$$corner PKTZ_VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+
 # Function checks
 SIGNOFF = signoff run signoff/pktz.toml
 

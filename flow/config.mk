@@ -70,3 +70,19 @@ export POST_DETAIL_PLACE_TCL  = $(PKTZ_FLOW)/supplies.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree: SRAMs off the tree, then hung on it, gates balanced, repair
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PKTZ_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(PKTZ_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PKTZ_FLOW_SDC          = $(SDC_FILE)
+export PKTZ_SETUP_MARGIN      = 5
+export PKTZ_HOLD_MARGIN       = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL   = $(PKTZ_FLOW)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL  = $(PKTZ_FLOW)/final_report.tcl

@@ -1,0 +1,145 @@
+# After clock tree synthesis
+
+source $::env(PKTZ_FLOW)/util.tcl
+source $::env(PKTZ_FLOW)/clock_util.tcl
+
+set block [ord::get_db_block]
+
+# Find the leaf buffers of the ungated register trees
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![pktz_is_flop [$inst getMaster]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[info exists seen($net)]} continue
+  set seen($net) 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![pktz_is_buffer [[$driver getInst] getMaster]]} continue
+  lassign [pktz_clock_source $net] port gates
+  if {$port eq "" || $gates} continue
+  lappend leaves [list $port [$driver getInst] $net]
+}
+puts "Clock tree: [llength $leaves] ungated leaf buffers"
+
+# Hang each SRAM on a copy of its nearest leaf buffer
+# The nearest leaf buffer is about 50 um from the macro's clock pin, and that
+# wire clocked the macro up to 130 ps after its registers at the fast corner.
+# A copy of the buffer, placed at the pin and fed one level above the leaf's
+# own input, clocks the macro level with its registers instead.
+set index 0
+foreach entry $::pktz_sram_clocks {
+  lassign $entry name port
+  set clock [[$block findInst $name] findITerm clk]
+  set pin [$clock getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_port buffer net
+    if {$leaf_port ne $port} continue
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_port buffer net
+  set parent [[pktz_clock_input $buffer] getNet]
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [pktz_is_buffer [[$above getInst] getMaster]]} {
+    set parent [[pktz_clock_input [$above getInst]] getNet]
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_sram_$index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  [pktz_clock_input $copy] connect $parent
+  [$copy findITerm Y] connect $sram_net
+  $clock connect $sram_net
+
+  # Put the copy beside the pin, on the channel side
+  set macro_box [[$block findInst $name] getBBox]
+  set offset [pktz_dbu 1.0]
+  if {$x <= [$macro_box xMin]} {
+    set place_x [expr {$x - $offset - [[$copy getMaster] getWidth]}]
+  } else {
+    set place_x [expr {$x + $offset}]
+  }
+  $copy setLocation $place_x $y
+  $copy setPlacementStatus PLACED
+  puts [format "Clock tree: %s on a copy of %s, which is %.1f um away" $name [$buffer getName] [pktz_um $best_distance]]
+  incr index
+}
+global_connect
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+source $::env(PKTZ_FLOW_SDC)
+estimate_parasitics -placement
+pktz_clock_summary
+
+# Balance each clock gate with the ungated registers
+# The tree builder pads gated branches in whole buffer delays, which left the
+# bank slices' gated registers up to 85 ps ahead of the ungated ones. A gate
+# whose registers are more than 12 ps early gets a BUFx4 on its clock input,
+# one per pass.
+set free {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [pktz_clock_source [$clock getNet]] ne {core_clk 0}} continue
+  if {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[pktz_is_flop $master]} {
+    lappend free "[$inst getName]/CLK"
+  }
+}
+sta::worst_slack_cmd max
+set target [pktz_mean_arrival $free slow]
+set index 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  sta::worst_slack_cmd max
+  set added 0
+  foreach gate $gates {
+    set registers [pktz_registers_below [[$gate findITerm GCLK] getNet]]
+    set mean [pktz_mean_arrival [lrange $registers 0 15] slow]
+    if {$mean eq "" || $mean > $target - 12.0} continue
+    set box [$gate getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [pktz_um [$box xMin]] [pktz_um [$box yMin]]] \
+      -buffer_name clkbuf_gate_$index -net_name clknet_gate_$index
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr index
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: balance pass %d, %d gate buffers, target %.1f ps" $pass $added $target]
+  if {!$added} break
+}
+pktz_clock_summary
+report_tns
+report_wns
+report_worst_slack -min
+
+# Free the HB delay cells for hold repair
+# The platform bars every *xp* cell. With plain buffers alone, hold repair
+# added 12,000 of them and still left the SRAM data inputs 45 ps short.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+# Repair setup and hold at both corners
+# The margins are set here rather than in the flow settings, where the
+# floorplan's setup repair would read them too.
+set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(PKTZ_HOLD_MARGIN)
+repair_timing_helper
+
+# Legalize and connect the new cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

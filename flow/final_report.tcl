@@ -1,0 +1,23 @@
+# After the final report
+
+# Read the extracted parasitics into each corner
+# Read once, the SPEF left the fast corner's hold a few ps off sign-off's.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Report the worst paths of each corner
+foreach corner $::env(CORNERS) {
+  set report $::env(REPORTS_DIR)/6_final_$corner.rpt
+  puts "Final: $corner corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end > $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay max -scenes $corner -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -scenes $corner -fields {slew cap fanout} >> $report
+}
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
