@@ -32,9 +32,29 @@ set width [$master getWidth]
 set height [$master getHeight]
 set channel [pktz_dbu $::env(MACRO_PIN_CHANNEL)]
 
-# Rows flush with the south and north core edges, on the row grid
-set south_y [$core yMin]
-set north_y [expr {[$core yMin] + int(([$core yMax] - $height - [$core yMin]) / $row_height) * $row_height}]
+# Find the M4 track pattern and the pin offset within the macro
+set tech [[ord::get_db] getTech]
+set track_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# Rows as close to the south and north core edges as the grids allow
+# A row must sit on the row grid and put its M4 pins on M4 tracks, or the
+# router finds no access to them. The two grids repeat every 2.16 um, so a row
+# moves inward by at most that much.
+proc pktz_row_on_tracks {y step direction height offset flipped origin pitch} {
+  for {set tries 0} {$tries < 16} {incr tries} {
+    set pin [expr {$flipped ? $y + $height - $offset : $y + $offset}]
+    if {($pin - $origin) % $pitch == 0} { return $y }
+    set y [expr {$y + $direction * $step}]
+  }
+  error "Macros: no row position puts the SRAM pins on M4 tracks"
+}
+set south_y [pktz_row_on_tracks [$core yMin] $row_height 1 $height $pin_offset 1 $track_origin $track_step]
+set north_start [expr {[$core yMin] + int(([$core yMax] - $height - [$core yMin]) / $row_height) * $row_height}]
+set north_y [pktz_row_on_tracks $north_start $row_height -1 $height $pin_offset 0 $track_origin $track_step]
+puts [format "Macros: south row at y = %.3f um, north row at y = %.3f um" [pktz_um $south_y] [pktz_um $north_y]]
 
 # Pairs face a pin channel and abut back to back
 # North macros are MY and R0, south ones R180 and MX, so every macro has its

@@ -92,10 +92,12 @@ foreach inst $macros {
 }
 report_check "macro count" [expr {[llength $macros] % 4 == 0 && [llength $north] == [llength $south]}] "[llength $north] north, [llength $south] south"
 set channel [pktz_dbu [dict get $settings MACRO_PIN_CHANNEL]]
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_step
 foreach row {north south} {
   set insts [lsort -integer -index 0 [set $row]]
   set wrong {}
   set off_grid {}
+  set off_track {}
   set rows_y {}
   set gaps {}
   set previous ""
@@ -111,6 +113,8 @@ foreach row {north south} {
     set faces_channel [expr {$slot % 2 ? [$read xMin] - [$box xMin] < 100 : [$box xMax] - [$read xMax] < 100}]
     if {!$faces_center || !$faces_channel} { lappend wrong "[$inst getName] pins" }
     if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row_height} { lappend off_grid [$inst getName] }
+    set pin_y [expr {([$read yMin] + [$read yMax]) / 2}]
+    if {($pin_y - $track_origin) % $track_step} { lappend off_track [$inst getName] }
     lappend rows_y [$box yMin]
     if {$previous ne ""} {
       set gap [expr {[$box xMin] - $previous}]
@@ -123,8 +127,9 @@ foreach row {north south} {
   set edge_gap [expr {$row eq "north" ? [$core yMax] - ([lindex $rows_y 0] + [[[lindex $insts 0 1] getMaster] getHeight]) : [lindex $rows_y 0] - [$core yMin]}]
   set one_row [expr {[llength [lsort -unique $rows_y]] == 1}]
   report_check "$row macro orientation" [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "all pins face their channel and the central channel"}]
-  report_check "$row macro row" [expr {$one_row && $edge_gap < $row_height && ![llength $gaps]}] [format "flush within %.3f um, spacing errors: %s" [pktz_um $edge_gap] [expr {[llength $gaps] ? $gaps : "none"}]]
+  report_check "$row macro row" [expr {$one_row && $edge_gap < [pktz_dbu 2.16] && ![llength $gaps]}] [format "flush within %.3f um, spacing errors: %s" [pktz_um $edge_gap] [expr {[llength $gaps] ? $gaps : "none"}]]
   report_check "$row macro grid" [expr {![llength $off_grid]}] [expr {[llength $off_grid] ? [join $off_grid ", "] : "on the placement grid"}]
+  report_check "$row macro pins" [expr {![llength $off_track]}] [expr {[llength $off_track] ? "off the M4 tracks: [join $off_track {, }]" : "on the M4 tracks"}]
   report_check "$row macro start" [expr {abs([pktz_um [lindex $insts 0 0]] - [dict get $settings MACRO_ROW_X]) < 0.06}] [format "x = %.3f um" [pktz_um [lindex $insts 0 0]]]
 }
 
