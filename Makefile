@@ -33,12 +33,15 @@ check-floorplan-bad: place
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
-.PHONY: cts route finish views
+.PHONY: cts grt route finish views
 
 cts: place
 	$(FLOW_MAKE) cts
 
-route: cts
+grt: cts
+	$(FLOW_MAKE) grt
+
+route: grt
 	$(FLOW_MAKE) route
 
 finish: route
