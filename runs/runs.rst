@@ -8,10 +8,11 @@ r01    3442ae1   synth    not timed   not timed   not timed   n/a       n/a     
 r02    3442ae1   place    +34.8 ps    0           -19 ps      n/a       n/a       77,892      first placement
 r03    copy      grt      -24.6 ps    -335 ps     -41.8 ps    0         not run   89,900      clock tree, routing
 r04    60e2e3b   place    +47.3 ps    0           not read    n/a       n/a       77,808      placement on tracks
+r05    bfeb506   grt      +6.4 ps     0           +8.6 ps     0         not run   94,512      global route
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
-at the fast corner after it. Run r03 was made in a copy of the tree, from a
+at either corner after it (r05 loads both corners together). Run r03 was made in a copy of the tree, from a
 placement of an RTL slightly older than commit 3442ae1, with the clock scripts
 of commit 27223eb. Its detailed routing failed on an SRAM pin that r04 then
 put on the routing grid, and its cell count is the placed count plus the
