@@ -59,6 +59,24 @@ views: finish
 	    CORNERS=$$corner PKTZ_VIEW_CORNER=$$corner PKTZ_VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
 
+# Outline, pin, scan, threshold and size checks of the routed block
+.PHONY: check-final check-final-bad signoff
+
+check-final: finish
+	PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_final.log scripts/check_floorplan.tcl
+
+# Swap LVT cells to SLVT in memory, then expect the check to fail.
+check-final-bad: finish
+	@if PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_FAULT=slvt \
+	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_final_bad.log scripts/check_floorplan.tcl; \
+	then echo "check-final-bad: an SLVT share over the limit passed"; exit 1; \
+	else echo "check-final-bad: failed as expected"; fi
+
+# Full sign-off of the routed block, with the project's own checks
+signoff: views
+	bash scripts/signoff.sh
+
 # Function checks
 SIGNOFF = signoff run signoff/pktz.toml
 

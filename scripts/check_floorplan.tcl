@@ -22,6 +22,8 @@ set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set stage [expr {[info exists ::env(PKTZ_STAGE)] ? $::env(PKTZ_STAGE) : "place"}]
+puts "Stage: $stage"
 
 proc report_check {name passed detail} {
   upvar #0 failures failures
@@ -76,7 +78,11 @@ foreach inst [$block getInsts] {
 }
 set placed [expr {100.0 * $placed_area / $core_area}]
 set placed_limit [dict get $settings PLACED_UTILIZATION_MAX]
-report_check "placed utilization" [expr {$placed <= $placed_limit}] [format "%.1f%% (at most %s%%)" $placed $placed_limit]
+if {$stage eq "final"} {
+  puts [format "%-28s %-4s %s" "routed utilization" "INFO" [format "%.1f%% of the core, fill left out" $placed]]
+} else {
+  report_check "placed utilization" [expr {$placed <= $placed_limit}] [format "%.1f%% (at most %s%%)" $placed $placed_limit]
+}
 
 # Macro rows and orientation
 # North macros face down, south macros face up, and each pair's pins face
@@ -336,6 +342,47 @@ report_check "macro placement" [expr {[llength $macro_problems] == 0}] [expr {[l
 # Legal cell placement
 set legal [expr {![catch {check_placement} message]}]
 report_check "legal placement" $legal [expr {$legal ? "check_placement clean" : [string range $message 0 120]}]
+
+# Routed instances and threshold flavours
+# Taps, fill and decap cells are left out of both counts, as the
+# specification's instance count leaves them out.
+if {$stage eq "final"} {
+  if {[info exists ::env(PKTZ_FAULT)] && $::env(PKTZ_FAULT) eq "slvt"} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name]} continue
+      set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+      if {$swapped >= 20000} break
+    }
+    puts "Fault: $swapped LVT cells swapped to SLVT"
+  }
+  set counted 0
+  set slvt 0
+  set counted_macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* $name] || [string match TAPCELL* $name] || [string match FILLER* $name]} continue
+    incr counted
+    if {[$master isBlock]} { incr counted_macros; continue }
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  }
+  set cells [expr {$counted - $counted_macros}]
+  set share [expr {100.0 * $slvt / $counted}]
+  report_check "SLVT share" [expr {$share <= 32.0}] [format "%.1f%% of %d instances (at most 32%%)" $share $counted]
+  # Instance estimate of the first synthesis, derived in the plan
+  set estimate 86600
+  set limits [open [file join $root signoff pktz.limits.toml]]
+  if {![regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> ceiling]} {
+    error "no cells limit in pktz.limits.toml"
+  }
+  close $limits
+  report_check "routed instances" [expr {$counted <= $ceiling}] [format "%d (%d cells, %d macros), %.2f times the plan's estimate of %d, at most %d" $counted $cells $counted_macros [expr {double($counted) / $estimate}] $estimate $ceiling]
+}
 
 if {$failures} {
   puts "Floorplan check: $failures failed"

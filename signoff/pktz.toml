@@ -44,8 +44,8 @@ reason = "request level of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.reg_we", "u_ring_node.reg_addr", "u_ring_node.reg_wdata"]
-reason = "access held stable while the request is high and sampled only after its synchronizer"
+from = ["u_ring_node.reg_we", "u_ring_node.response_addr", "u_ring_node.reg_wdata"]
+reason = "access held stable while the request is high and sampled only after its synchronizer; synthesis merges the register address into the equal bits of the response address, which load in the same cycle"
 
 # register handshake, core to ring
 [[crossing]]
