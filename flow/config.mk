@@ -82,6 +82,9 @@ export PKTZ_HOLD_MARGIN       = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(PKTZ_FLOW)/global_route_prepare.tcl
+export PKTZ_ROUTE_CELL_PAD    = 1
+export PKTZ_M2_ADJUSTMENT     = 0.5
+export PKTZ_M3_ADJUSTMENT     = 0.35
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 
 # Final report

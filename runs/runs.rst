@@ -9,6 +9,7 @@ r02    3442ae1   place    +34.8 ps    0           -19 ps      n/a       n/a     
 r03    copy      grt      -24.6 ps    -335 ps     -41.8 ps    0         not run   89,900      clock tree, routing
 r04    60e2e3b   place    +47.3 ps    0           not read    n/a       n/a       77,808      placement on tracks
 r05    bfeb506   grt      +6.4 ps     0           +8.6 ps     0         not run   94,512      global route
+r06    8bf3619   route    not timed   not timed   not timed   0         40,602    94,512      route stopped
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
