@@ -87,5 +87,12 @@ export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 
+# Detailed route: one pass for the first full run
+# At 94,000 cells each pass of the router takes over an hour here, so the
+# first full pass to GDS stops after the first and leaves the remaining
+# violations to the sign-off report, antennas included.
+export DETAILED_ROUTE_END_ITERATION  = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
 # Final report
 export POST_FINAL_REPORT_TCL  = $(PKTZ_FLOW)/final_report.tcl

@@ -10,6 +10,7 @@ r03    copy      grt      -24.6 ps    -335 ps     -41.8 ps    0         not run 
 r04    60e2e3b   place    +47.3 ps    0           not read    n/a       n/a       77,808      placement on tracks
 r05    bfeb506   grt      +6.4 ps     0           +8.6 ps     0         not run   94,512      global route
 r06    8bf3619   route    not timed   not timed   not timed   0         40,602    94,512      route stopped
+r07    2e19a28   route    +7.0 ps     0           -35.0 ps    0         13,866    94,871      padded, stopped
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and

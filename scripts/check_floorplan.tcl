@@ -238,7 +238,7 @@ foreach entry $channels {
 proc scan_next {net} {
   set found {}
   set queue [list $net]
-  for {set depth 0} {$depth < 6 && [llength $queue]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $queue]} {incr depth} {
     set following {}
     foreach current $queue {
       foreach bterm [$current getBTerms] {
