@@ -87,10 +87,11 @@ export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 
-# Detailed route: one pass for the first full run
+# Detailed route: two passes for the first full run
 # At 94,000 cells each pass of the router takes over an hour here, so the
-# first full pass to GDS stops after the first and leaves the remaining
-# violations to the sign-off report, antennas included.
+# first full pass to GDS stops after the router's passes 0 and 1 (the setting
+# is the last pass's index) and leaves the remaining violations to the
+# sign-off report, antennas included.
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 

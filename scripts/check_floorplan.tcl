@@ -211,6 +211,7 @@ set cells_in [lrepeat [llength $channels] 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -356,7 +357,7 @@ if {$stage eq "final"} {
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
       incr swapped
-      if {$swapped >= 20000} break
+      if {$swapped >= 40000} break
     }
     puts "Fault: $swapped LVT cells swapped to SLVT"
   }
