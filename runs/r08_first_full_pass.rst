@@ -62,13 +62,32 @@ electrical          FAIL     slew up to 0.349 ns against 0.32 ns on 49 pins
                              at SS; one driver 23.6 fF against 23.04 fF
 parasitics          pass
 corners             pass     one set of RC rules serves both corners
+routing             FAIL     3,137 markers in 30 rules, 261 shorts, no open,
+                             nothing above M7
+drc                 FAIL     13 rules of the kit's deck on 116 of 576
+                             windows, around the router's markers
 record              error    no row in runs/signoff.csv yet
 antenna, levels     n/a      the kit has no antenna rules; no hardened block
 ==================  =======  ===============================================
 
-The routing, drc, clocks, sdc, constrained and exceptions checks had not
-finished when this record was written; the README and signoff/pending give
-their outcome where it is known.
+The clocks, sdc, constrained and exceptions checks of the timing group had
+not finished when this record was written (the same three constraint checks
+pass on the placed database under ``signoff --early``). Power at the
+workload is 126 mW, 2.3 mW of it leakage.
+
+DRC summary (``signoff`` drc, kit deck, sampled windows)::
+
+    fail rule/M4.AUX.3: 40 of 'M4 may not bend'
+    fail rule/M4.S.2: 46 of 'Min. horizontal spacing between M4 : 40nm'
+    fail rule/M4.S.1: 34 of 'Min. vertical spacing between M4 : 24nm'
+    fail rule/V4.S.1-2-3: 17 of 'Min. spacing between V4 : 33nm'
+    fail rule/M5.S.2: 6, V5.S.1-2-3: 6, M3.W.1: 2, V3.W.1: 2, V3.S.2: 2,
+         M6.AUX.3: 2, M6.S.2: 2, V3.S.1: 1
+    note: 67823 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The markers that the report names lie between x = 157 and 243 um and y = 56
+and 115 um, in the east half of the central channel, where the congestion
+map is hottest. Only those named were read, not the full marker files.
 
 Worst paths of mode ``func`` at each corner (``timing/func/CORNER/setup.rpt``
 and ``hold.rpt`` of the timing group):
