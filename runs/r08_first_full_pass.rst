@@ -35,7 +35,11 @@ The router took 2 h 12 min and 40 GB (``5_2_route.log``). Its first pass left
 The second pass cut the violations by a factor of eight, so a full route is
 likely to need two or three more passes, about four hours in all at eight
 threads. Wire length is 977.5 mm. The final report took 17 minutes and the
-GDS 26 seconds. The GDS carries no layout for the SRAMs (``fakeram_256x64``
+GDS 26 seconds. A second final-report session, started by mistake through
+``make check-final`` while the first ran, rewrote the same final database and
+broke the flow's log move, so ``make finish`` stopped before its last steps;
+the GDS (``do-gds``) and the final SDC copy (``do-6_final.sdc``) were then run
+by hand, and the sign-off groups were restarted on the rewritten database. The GDS carries no layout for the SRAMs (``fakeram_256x64``
 has an abstract only, which the flow allows).
 
 Sign-off
@@ -66,13 +70,15 @@ routing             FAIL     3,137 markers in 30 rules, 261 shorts, no open,
                              nothing above M7
 drc                 FAIL     13 rules of the kit's deck on 116 of 576
                              windows, around the router's markers
+clocks              FAIL     clock slew 191 ps against 60 ps at TT on 104 of
+                             20,451 register clock pins; skew at ports passes
+sdc, constrained    pass
+exceptions          pass
 record              error    no row in runs/signoff.csv yet
 antenna, levels     n/a      the kit has no antenna rules; no hardened block
 ==================  =======  ===============================================
 
-The clocks, sdc, constrained and exceptions checks of the timing group had
-not finished when this record was written (the same three constraint checks
-pass on the placed database under ``signoff --early``). Power at the
+The timing group took 45 minutes, most of it in the clocks check. Power at the
 workload is 126 mW, 2.3 mW of it leakage.
 
 DRC summary (``signoff`` drc, kit deck, sampled windows)::
@@ -120,6 +126,10 @@ Of the 12,616 cells named ``hold*`` in the final database, 9,524 sit in
 buffer chains that end on a scan input (walked back from each SI pin). Scan
 stitching that follows clock arrival, or lockup elements, would remove most
 of them and a tenth of the block's instances.
+
+The hand-off views (``flow/views.tcl``, one session a corner) were written
+from the final database by hand: Liberty, SPEF, abstract LEF and netlist for
+the slow and fast corners.
 
 Next
 ----
