@@ -122,3 +122,123 @@ proc pktz_mean_arrival {pins corner} {
   if {!$count} { return "" }
   return [expr {$sum / $count}]
 }
+
+# Centre of an instance pin
+proc pktz_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halve a list of {x y item} across its longer side until no group spans more
+proc pktz_sink_groups {items span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || $width + $height <= $span} { return [list $items] }
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [pktz_sink_groups [lrange $items 0 [expr {$half - 1}]] $span] \
+                 [pktz_sink_groups [lrange $items $half end] $span]]
+}
+
+# Split the clock leaves whose slowest sink is over a slew limit
+# The sinks are halved across the longer side of their box until no group
+# spans more than the given half perimeter, or halved once if they already
+# fit. The group nearest the driver stays on it. Each other group gets a copy
+# of the driver, fed from the driver's own inputs and placed among its sinks,
+# so every group keeps the same depth of tree.
+proc pktz_split_clock_leaves {limit span prefix} {
+  set block [ord::get_db_block]
+  set worst [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set clock [$inst findITerm clk]
+    } elseif {[pktz_is_flop $master] || [string match ICG* [$master getName]]} {
+      set clock [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$clock getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set name [[$clock getNet] getName]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+  set index 0
+  dict for {name slew} $worst {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    lassign [pktz_pin_center $driver] dx dy
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend items [concat [pktz_pin_center $iterm] [list $iterm]] }
+    }
+    if {[llength $items] < 2} continue
+    set groups [pktz_sink_groups $items $span]
+    if {[llength $groups] < 2} {
+      set single [pktz_sink_groups $items 0]
+      set half [expr {[llength $single] / 2}]
+      set groups [list [concat {*}[lrange $single 0 [expr {$half - 1}]]] \
+                       [concat {*}[lrange $single $half end]]]
+    }
+
+    # Keep the group nearest the driver
+    set best -1
+    set best_distance 0
+    set centers {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      set cx 0
+      set cy 0
+      foreach item $group {
+        set cx [expr {$cx + [lindex $item 0]}]
+        set cy [expr {$cy + [lindex $item 1]}]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      lappend centers [list $cx $cy]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+
+    # A copy of the driver for each other group
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {$i == $best} continue
+      set copy [odb::dbInst_create $block [$source getMaster] "${prefix}_$index"]
+      set copy_net [odb::dbNet_create $block "${prefix}_net_$index"]
+      $copy_net setSigType CLOCK
+      foreach iterm [$source getITerms] {
+        set input_net [$iterm getNet]
+        if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+        if {[$iterm isOutputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+        }
+      }
+      foreach item [lindex $groups $i] { [lindex $item 2] connect $copy_net }
+      lassign [lindex $centers $i] cx cy
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "Clock tree: leaf %s at %.1f ps, %d sinks in %d groups" \
+      $name $slew [llength $items] [llength $groups]]
+  }
+  puts "Clock tree: [dict size $worst] leaves over $limit ps, $index driver copies"
+}

@@ -59,7 +59,10 @@ export SCAN_CHAINS  = core_clk 13 fab_clk 2 ring_clk 1
 export SCAN_EXCLUDE = \.(meta|held)(\[[0-9]+\])?\$$_
 
 # Placement
-export PLACE_DENSITY          = 0.55
+# At a density of 0.55 the cells filled the central channel and left the
+# corners east and west of the SRAM rows empty, and the router's markers of
+# run r08 lay in the channel.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(PKTZ_FLOW)/bands.tcl
@@ -72,19 +75,28 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Clock tree: SRAMs off the tree, then hung on it, gates balanced, repair
+# The tree builder's default cluster diameter left leaves 54 um across in
+# run r08, too wide for the 60 ps clock edge; leaves still over 45 ps are
+# split after the tree.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
 export PRE_CTS_TCL            = $(PKTZ_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(PKTZ_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PKTZ_FLOW_SDC          = $(SDC_FILE)
 export PKTZ_SETUP_MARGIN      = 5
 export PKTZ_HOLD_MARGIN       = 10
+export PKTZ_CLOCK_LEAF_SLEW   = 45
+export PKTZ_CLOCK_LEAF_SPAN   = 25
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(PKTZ_FLOW)/global_route_prepare.tcl
 export PKTZ_ROUTE_CELL_PAD    = 1
 export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
+export PKTZ_GRT_SETUP_MARGIN  = 40
+export PKTZ_GRT_SLEW_MARGIN   = 15
+export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 
 # Detailed route: two passes for the first full run

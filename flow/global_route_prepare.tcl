@@ -1,8 +1,13 @@
 # Before global routing
 
-# Repair with the same margins as after the tree
-set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_SETUP_MARGIN)
+# Repair with margins for the routed wires
+# Run r08 lost 33 ps of setup slack and gained up to 9% of data slew between
+# the global-route estimate and the extracted routed block, and no repair
+# follows the router.
+set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(PKTZ_HOLD_MARGIN)
+set ::env(SLEW_MARGIN) $::env(PKTZ_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(PKTZ_GRT_CAP_MARGIN)
 
 # Spread the cells by a site on each side
 # Detailed routing of the unpadded placement left 40,600 violations after its

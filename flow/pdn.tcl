@@ -28,7 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps over each macro join its M4 supply pins
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# The core grid stops at this halo. At 2 um, the same as the rows' halo, the
+# VDD rail of the first row above the south SRAMs lay on its edge and got no
+# vias, which gave the 3.04% drop of run r08. At 1 um every rail is inside
+# the core grid.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -35,8 +35,10 @@ step four_state make four-state
 step four_state_bad make four-state-bad
 
 # Run every check of the command in both modes
-echo "signoff: signoff run signoff/pktz.toml"
-signoff run signoff/pktz.toml --out build/signoff/pktz 2>&1 | tee build/signoff_own/signoff.log
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+command=(signoff run signoff/pktz.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_FLAGS:-} --out build/signoff/pktz)
+echo "signoff: ${command[*]}"
+"${command[@]}" 2>&1 | tee build/signoff_own/signoff.log
 status=${PIPESTATUS[0]}
 verdict=$(grep -E '^SIGNOFF ' build/signoff_own/signoff.log | tail -n 1)
 
