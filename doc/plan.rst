@@ -613,7 +613,9 @@ repair all channels), so M7 carries one narrow strap pair every 16 um, in
 line with the M9 straps. The pair covers 1.09 um of every 16 um of M7
 (6.8%), plus its spacing to the neighbouring tracks. The V6 and V8 via
 arrays are given wider cut pitches, because the default arrays break the cut
-spacing rules.
+spacing rules. The SRAM grid's halo, where the core grid stops, is 1 um,
+inside the rows' 2 um halo, so that every standard cell rail lies inside the
+core grid and gets its vias to M5.
 
 Static IR drop must stay within 3% on each rail (VDD and VSS), with every
 SRAM taken at 3 mW, so the sixteen macros alone draw 48 mW. The block is one
@@ -633,6 +635,13 @@ the grant path sees little skew. The fabric tree feeds the two bus bands
 from ``fab_clk`` on the north edge. The ring tree serves the ring node and
 its synchronizers from the south edge. The clock trees are estimated on M5
 wire resistance.
+
+Every register clock pin must see an edge of 60 ps or less at the typical
+corner. The tree builder's leaf clusters are held to 20 um across, and after
+the tree any leaf whose slowest sink is over 45 ps at the slow corner is cut
+into groups of sinks no more than 25 um across (half perimeter), each on a
+copy of the leaf driver fed from the same net, so the depth of the tree does
+not change.
 
 The port registers of ``s_raster_`` and ``m_packet_`` need a short insertion
 delay, because the launch clock latency of an output register comes off the

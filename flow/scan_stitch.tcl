@@ -14,7 +14,10 @@ foreach root [array names domain_flops] {
   puts "Scan: [llength $domain_flops($root)] flops on $root"
 }
 
-# Net that a scan input port reaches, after its port buffer if any
+# Net that a scan input port reaches, after its port buffer
+# The flow buffers only the inputs that the netlist reads, so an unread scan
+# input gets its buffer here, beside its pin. Without it sign-off's port
+# buffer check failed on scan_in[7] and scan_in[14] in run r08.
 proc pktz_scan_head {block port} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -36,7 +39,22 @@ proc pktz_scan_head {block port} {
       }
     }
   }
-  return $net
+
+  # Add the port buffer
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Scan: $port buffered by [$buffer getName]"
+  return $buffered
 }
 
 # Drive a scan output port from the chain end, dropping its tie cell
