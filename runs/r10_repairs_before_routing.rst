@@ -76,3 +76,50 @@ Most markers are still M2 end-of-line keep-out and spacing at cell pins. Wire
 length is 1,007.0 mm. The flow's final report, with each corner's extracted
 wires read on its own, gave +27.86 ps of setup (u_ingress.line_left[79]) and
 +7.42 ps of hold.
+
+Sign-off
+--------
+
+``signoff run signoff/pktz.toml -j 4 --record`` took about 90 minutes; its figures
+are in runs/signoff.csv. The checks that failed in r08 on setup, clock edges,
+capacitance and IR drop now pass:
+
+==================  ===============================  ===============================
+Check               r08                              r10
+==================  ===============================  ===============================
+setup, SS           -25.8 ps, 23 endpoints           +27.9 ps
+hold, FF            -20.0 ps, 31 endpoints           -6.2 ps, 11 endpoints
+hold, TT            -1.8 ps                          +3.5 ps
+data slew           49 pins at SS, up to 0.349 ns    7 at SS, 19 at FF, up to 0.338 ns
+capacitance         one driver, 23.6 fF              passes
+clock edge at TT    191 ps at 104 pins               passes (60 ps)
+IR drop, VDD        3.04%                            1.03%
+router markers      3,137, 261 shorts                2,606, 186 shorts
+LVS                 150 shorts                       117 shorts
+DRC (deck)          13 rules                         6 rules
+power (workload)    126.1 mW                         122.9 mW
+==================  ===============================  ===============================
+
+Worst paths of mode ``func`` (``timing/func/CORNER/setup.rpt`` and
+``hold.rpt``)::
+
+    SS setup  +27.9 ps  u_ingress.wr_push[7] to u_ingress.line_left[79]
+    SS hold    +4.2 ps  s_raster_tuser[2] (port) to u_ingress.in_user[2]
+    FF hold    -6.2 ps  u_ingress.wr_data[15] to g_bank[12].u_slice.g_back[0].data_q[15]
+    FF hold    -5.9 ps  scan_in[2] (port) to g_bank[9].u_slice.g_back[0].data_q[60] (SI)
+
+The hold margin of 10 ps at global route was spent by the routed wires on
+the ingress write data into bank 12 and on the paths from the scan input
+ports, which have no input delay at the fast corner. The slew misses are on long data nets at the fast corner.
+The DRC check ran the kit's deck on 116 of 576 windows and judges only the
+rules that stock blocks keep; 62,128 markers in 17 other rules are not
+judged. The RTL, function and logic checks all pass again.
+
+What follows
+------------
+
+- More router passes, or a cheaper first pass: most markers are M2
+  end-of-line keep-out at cell pins, and each pass takes over an hour.
+- A hold margin at global route above the 6 ps that routing took here.
+- One ``make signoff`` from a clean checkout; the flow from synthesis to
+  sign-off takes about five hours on this machine.
