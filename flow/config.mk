@@ -95,6 +95,9 @@ export PKTZ_ROUTE_CELL_PAD    = 1
 export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
 export PKTZ_GRT_SETUP_MARGIN  = 40
+# Run r10 missed hold by 6.2 ps at FF on 11 endpoints (bank 12 write data,
+# scan inputs) with the 10 ps margin of the tree's repair.
+export PKTZ_GRT_HOLD_MARGIN   = 20
 export PKTZ_GRT_SLEW_MARGIN   = 15
 export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
