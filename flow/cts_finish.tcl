@@ -2,6 +2,7 @@
 
 source $::env(PKTZ_FLOW)/util.tcl
 source $::env(PKTZ_FLOW)/clock_util.tcl
+source $::env(PKTZ_FLOW)/scan_reorder.tcl
 
 set block [ord::get_db_block]
 
@@ -129,6 +130,13 @@ estimate_parasitics -placement
 pktz_clock_summary
 report_tns
 report_wns
+report_worst_slack -min
+
+# Order the scan chains along the clock tree
+# Neighbours in a chain then share a leaf or its parent, and their scan
+# links need no hold buffer (see scan_reorder.tcl).
+pktz_scan_reorder $block
+estimate_parasitics -placement
 report_worst_slack -min
 
 # Free the HB delay cells for hold repair
