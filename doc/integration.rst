@@ -116,8 +116,8 @@ are fixed at RTL freeze.
 ==========  ==================  =============================================
 Outline     Size (um)           Use
 ==========  ==================  =============================================
-first       315.4 × 176.2       current transmit queue
-narrow      296.48 × 176.2      after the transmit queue grows by an east
+first       314.93 × 175.935    current transmit queue
+narrow      296.03 × 175.935    after the transmit queue grows by an east
                                 strip of 6% of the width
 ==========  ==================  =============================================
 
