@@ -95,9 +95,10 @@ export PKTZ_ROUTE_CELL_PAD    = 1
 export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
 export PKTZ_GRT_SETUP_MARGIN  = 40
-# Run r10 missed hold by 6.2 ps at FF on 11 endpoints (bank 12 write data,
-# scan inputs) with the 10 ps margin of the tree's repair.
-export PKTZ_GRT_HOLD_MARGIN   = 20
+# A 20 ps hold margin here found 12,338 endpoints under it, since the
+# tree's repair leaves most short paths just over its 10 ps, and added about
+# 100 buffers a minute; run r10 missed hold by 6.2 ps at FF with 10.
+export PKTZ_GRT_HOLD_MARGIN   = 10
 export PKTZ_GRT_SLEW_MARGIN   = 15
 export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl

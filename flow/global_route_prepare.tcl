@@ -3,8 +3,7 @@
 # Repair with margins for the routed wires
 # Run r08 lost 33 ps of setup slack and gained up to 9% of data slew between
 # the global-route estimate and the extracted routed block, and no repair
-# follows the router. Run r10 then missed hold by 6.2 ps at FF, so the hold
-# margin here is wider than after the tree.
+# follows the router.
 set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(PKTZ_GRT_HOLD_MARGIN)
 set ::env(SLEW_MARGIN) $::env(PKTZ_GRT_SLEW_MARGIN)
