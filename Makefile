@@ -5,7 +5,13 @@ FLOW_HOME ?= /opt/orfs/flow
 # Physical flow
 FLOW_WORK      = $(CURDIR)/build/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/pktz/base
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Cells the flow must not use
+# DFFHQx4 has no scan twin. In run r10 the router left a marker on M1 or M2
+# at 52% of the AO221x1, 70% of the OA33x2 and 18% of the OA222x2 cells,
+# against 2.3% of all cells; without them and AO222x2 synthesis gives 0.7%
+# more cells and 0.2% more area.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                 AO221x1_ASAP7* OA33x2_ASAP7* OA222x2_ASAP7* AO222x2_ASAP7*
 FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
