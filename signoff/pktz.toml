@@ -34,7 +34,7 @@ output_ns = [0.0, 0.400]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain flops after floorplan and the chains are stitched by location after global placement"
+reason = "scan flops replace plain flops after floorplan, the chains are stitched by location after global placement and ordered along the clock tree once it is built"
 
 # register handshake, ring to core
 [[crossing]]
