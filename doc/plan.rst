@@ -126,15 +126,16 @@ one on ``ring_clk``. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 the ``pktz_clock_gate`` wrapper, with ``SE`` on ``scan_en``.
 
 The flow stitches the chains by location after the first global placement,
-when no clock tree exists, and orders each chain again once the tree is
-built: a chain keeps its flops, its ports and its length, and its flops
-follow a depth-first walk of the clock tree, so that neighbours in a chain
-share a leaf buffer or its parent. On run r10's database the stitch by
-location joined flops of different leaves on 14,222 of 20,444 scan links,
-and the repair after the tree put 8,671 hold buffers on scan inputs; the
-order along the tree leaves 2,531 such links, and OpenSTA at the fast corner
-with placement parasitics read 356 scan inputs under the 10 ps hold margin,
-against about 8,000 before.
+when no clock tree exists, and cuts them again once the tree is built. Each
+domain's flops are walked depth first down its clock tree, always on to the
+nearest flop or branch, and the walk is cut into the domain's chains, each
+keeping its ports and its length. Neighbours in a chain then share a leaf
+buffer or its parent. On run r10's database the stitch by location joined
+flops of different leaves on 14,222 of 20,444 scan links, and the repair
+after the tree put 8,671 hold buffers on scan inputs. Cut along the tree,
+1,692 such links remain, and OpenSTA at the fast corner with placement
+parasitics reads 285 scan inputs under the 10 ps hold margin. The scan wire
+between flops grows from 43.5 to 73.8 mm.
 
 Data path
 ---------

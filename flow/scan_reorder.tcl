@@ -1,14 +1,4 @@
-# Scan chain order along the built clock tree
-#
-# The chains are stitched by location before placement, when no clock tree
-# exists. In run r10, 10,900 of the 20,400 scan links joined flops on leaf
-# buffers of different parents, and with the tree's skew 8,000 of them missed
-# the 10 ps hold margin at the fast corner: the repair after the tree put
-# 8,671 hold buffers on scan inputs, against none on the 6,200 links between
-# flops of one leaf (OpenSTA on run r10's database, placement parasitics).
-# After the tree, each chain keeps its flops, its scan ports and its length,
-# and its flops are ordered as a depth-first walk of the clock tree visits
-# them, so that neighbours in a chain share a leaf or a parent.
+# Scan chain order along the clock tree
 
 # Input pins that a net reaches through buffers (the buffers are noted)
 proc pktz_scan_reach {net depth} {
@@ -82,6 +72,8 @@ proc pktz_scan_head_net {block chain} {
 }
 
 # Flops in the order of a depth-first walk of the clock trees
+# Each step goes to the nearest flop of the leaf, or the nearest branch,
+# from the last flop taken.
 proc pktz_clock_walk {net} {
   set flops {}
   set children {}
@@ -105,20 +97,31 @@ proc pktz_clock_walk {net} {
       }
     }
   }
-  # A leaf's flops in 5.4 um strips, alternating direction
-  set strip [pktz_dbu 5.4]
-  set walk {}
-  foreach entry $flops {
-    lassign $entry x y inst
-    set band [expr {$y / $strip}]
-    lappend walk [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-  }
   set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {
-    lappend order [lindex $entry 2]
-  }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $children]] {
-    lappend order {*}[pktz_clock_walk [lindex $entry 2]]
+  foreach group {flops children} {
+    set items [set $group]
+    while {[llength $items]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach entry $items {
+        set distance [expr {abs([lindex $entry 0] - $::pktz_walk_x) + abs([lindex $entry 1] - $::pktz_walk_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $items $best] x y item
+      set items [lreplace $items $best $best]
+      if {$group eq "flops"} {
+        lappend order $item
+        set ::pktz_walk_x $x
+        set ::pktz_walk_y $y
+      } else {
+        lappend order {*}[pktz_clock_walk $item]
+      }
+    }
   }
   return $order
 }
@@ -135,6 +138,10 @@ proc pktz_scan_leaf_changes {flops} {
   return $changes
 }
 
+# Cut each domain's tree walk into its chains
+# Chains stitched by location before the tree joined flops of different
+# leaves on most links, and each such link needed a hold buffer. Every
+# chain keeps its ports and its length.
 proc pktz_scan_reorder {block} {
   array unset ::pktz_scan_buffers
   array set ::pktz_scan_buffers {}
@@ -144,6 +151,9 @@ proc pktz_scan_reorder {block} {
   foreach port {core_clk fab_clk ring_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "Scan reorder: no clock port $port" }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set ::pktz_walk_x [$pin xMin]
+    set ::pktz_walk_y [$pin yMin]
     foreach inst [pktz_clock_walk [$bterm getNet]] {
       set rank([$inst getName]) [incr position]
     }
@@ -151,13 +161,11 @@ proc pktz_scan_reorder {block} {
 
   # Trace the chains as stitched
   set chains [llength [pktz_ports $block scan_in]]
-  set before 0
-  set after 0
-  set total 0
+  set domains {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set head [pktz_scan_head_net $block $chain]
+    set heads($chain) [pktz_scan_head_net $block $chain]
     set flops {}
-    set net $head
+    set net $heads($chain)
     while {1} {
       lassign [pktz_scan_follow $net] kind term
       if {$kind eq "port"} break
@@ -170,33 +178,56 @@ proc pktz_scan_reorder {block} {
     if {[$term getName] ne "scan_out\[$chain\]"} {
       error "Scan reorder: chain $chain ends on [$term getName]"
     }
-    set tail [pktz_scan_tail_pin $term]
-
-    # Order the chain's flops along the clock tree
-    set keyed {}
+    if {![llength $flops]} { error "Scan reorder: chain $chain is empty" }
+    set tails($chain) [pktz_scan_tail_pin $term]
+    set stitched($chain) $flops
+    set domain [pktz_clock_root [[lindex $flops 0] findITerm CLK]]
     foreach inst $flops {
-      if {![info exists rank([$inst getName])]} { error "Scan reorder: no clock tree reaches [$inst getName]" }
-      lappend keyed [list $rank([$inst getName]) $inst]
+      if {[pktz_clock_root [$inst findITerm CLK]] ne $domain} { error "Scan reorder: chain $chain mixes clock domains" }
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 $keyed] { lappend ordered [lindex $entry 1] }
-    set was [pktz_scan_leaf_changes $flops]
+    if {$domain ni $domains} { lappend domains $domain }
+    lappend domain_chains($domain) $chain
+  }
+
+  # Cut each domain's walk into its chains, keeping their lengths
+  set before 0
+  set after 0
+  set total 0
+  foreach domain $domains {
+    set keyed {}
+    foreach chain $domain_chains($domain) {
+      foreach inst $stitched($chain) {
+        if {![info exists rank([$inst getName])]} { error "Scan reorder: no clock tree reaches [$inst getName]" }
+        lappend keyed [list $rank([$inst getName]) $inst]
+      }
+    }
+    set walk {}
+    foreach entry [lsort -integer -index 0 $keyed] { lappend walk [lindex $entry 1] }
+    set first 0
+    foreach chain $domain_chains($domain) {
+      set last [expr {$first + [llength $stitched($chain)] - 1}]
+      set expect($chain) [lrange $walk $first $last]
+      set first [expr {$last + 1}]
+    }
+  }
+
+  # Stitch again: each scan input, then the tail
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ordered $expect($chain)
+    set was [pktz_scan_leaf_changes $stitched($chain)]
     set now [pktz_scan_leaf_changes $ordered]
     incr before $was
     incr after $now
     incr total [llength $ordered]
-
-    # Stitch again: each scan input, then the tail
-    set net $head
+    set net $heads($chain)
     foreach inst $ordered {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    $tail disconnect
-    $tail connect $net
-    set expect($chain) $ordered
+    $tails($chain) disconnect
+    $tails($chain) connect $net
     puts "Scan reorder: chain $chain, [llength $ordered] flops, leaf changes $was -> $now"
   }
 
