@@ -97,7 +97,13 @@ hold, SS            +4.2 ps                          -5.8 ps, 1 endpoint
 hold, TT            +3.5 ps                          -0.8 ps, 1 endpoint
 hold, FF            -6.2 ps, 11 endpoints            -4.7 ps, 14 endpoints
 data slew           7 at SS, 19 at FF, 0.338 ns      17 at SS, 0.3586 ns; TT, FF pass
+port skew, SS       passes                           55.7 ps on 2 core_clk registers
+clock edge at TT    passes                           passes (44.5 ps)
+IR drop, VDD        1.03%                            1.03%
+router markers      2,606, 186 shorts                2,947, 217 shorts
 LVS                 117 shorts                       116 shorts
+DRC (deck)          6 rules                          10 rules
+power (workload)    122.9 mW                         122.9 mW
 ==================  ===============================  ===============================
 
 Worst paths of mode ``func`` (``timing/func/CORNER/setup.rpt`` and
@@ -113,3 +119,30 @@ now starts at a gated bank register clocked 68 ps after the mean arrival that
 the port budget refers to, at the end of a long wire from the scan input
 buffer. The flow's final report already read -18.9 ps there with its own
 parasitics, against +10 ps estimated before routing.
+
+The port skew miss is the same gated bank register clocked late: its
+arrival at SS is 471.7 ps against the core clock's mean of 416.0 ps, over
+the 47.05 ps that the port budgets allow. The DRC check ran the kit's deck
+on 116 of 576 windows and judges only the rules that stock blocks keep;
+63,092 markers in 16 other rules are not judged. The function and logic
+checks (bench, gate simulation, coverage, mutants, equivalence, crossings,
+RTL) pass. The verdict is SIGNOFF FAIL, with slack and clocks failing and
+routing, DRC, LVS and the electrical check open.
+
+The whole command took 5 h 17 min. In the clean clone the lock check reads
+N/A, since no locked copy of the limits lies beside the clone.
+
+What follows
+------------
+
+- The commits after e7bea5a, not yet run to GDS: the four hard-to-reach
+  cells barred, the chains cut from one walk of each domain's tree (scan
+  wire 73.8 mm against 103.3 mm on r10's tree), and 20 ps more hold margin
+  in the flow constraints on the scan inputs and the SRAM inputs. The cell
+  list goes to ORFS as a make variable that ORFS does not track, so the next
+  run must start from an empty build.
+- More router passes. Passes 0 to 2 rip up every net, and later ones only
+  the markers' regions, so a stop after pass 3 or later costs about 1 h 10 min
+  more than now.
+- The late gated leaves of bank 11 and 12 set the port skew and the SS hold
+  misses.
