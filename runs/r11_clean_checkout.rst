@@ -110,6 +110,8 @@ Worst paths of mode ``func`` (``timing/func/CORNER/setup.rpt`` and
 ``hold.rpt``)::
 
     SS setup  +33.1 ps  u_config.dec_offset[3] to u_config.g_stream[0].u_ts_gate.u_icg
+    TT setup +210.0 ps  u_config.g_stream[1].ts_low[7] to scan_out[7] (port)
+    FF setup +261.1 ps  u_config.g_stream[1].ts_low[7] to scan_out[7] (port)
     SS hold    -5.8 ps  scan_in[4] (port) to g_bank[12].u_slice.back_count[0] (SI)
     TT hold    -0.8 ps  scan_in[4] (port) to g_bank[12].u_slice.back_count[0] (SI)
     FF hold    -4.7 ps  g_bank[12].u_slice.head_data[22] to g_bank[12].u_slice.u_sram.u_macro/wd_in[22]
@@ -119,6 +121,21 @@ now starts at a gated bank register clocked 68 ps after the mean arrival that
 the port budget refers to, at the end of a long wire from the scan input
 buffer. The flow's final report already read -18.9 ps there with its own
 parasitics, against +10 ps estimated before routing.
+
+Mode ``shift`` has the same hold paths; its worst setup is +188.1 ps at SS.
+
+Deck rules broken on the sampled windows (``drc/violations.txt``)::
+
+    M3.W.1        2   M3 width
+    M4.AUX.3     26   M4 bend
+    M4.S.1       26   M4 vertical spacing
+    M4.S.2       38   M4 horizontal spacing
+    M5.S.2        2   M5 vertical spacing
+    V3.S.1        1   V3 spacing on parallel M4 tracks
+    V3.S.2        3   V3 corner spacing
+    V4.S.1-2-3   12   V4 spacing
+    V5.S.1-2-3    2   V5 spacing
+    V6.S.1-2-3    1   V6 spacing
 
 The port skew miss is the same gated bank register clocked late: its
 arrival at SS is 471.7 ps against the core clock's mean of 416.0 ps, over
