@@ -137,7 +137,7 @@ Deck rules broken on the sampled windows (``drc/violations.txt``)::
     V5.S.1-2-3    2   V5 spacing
     V6.S.1-2-3    1   V6 spacing
 
-The port skew miss is the same gated bank register clocked late: its
+The port skew miss is a gated register of bank 11, clocked late: its
 arrival at SS is 471.7 ps against the core clock's mean of 416.0 ps, over
 the 47.05 ps that the port budgets allow. The DRC check ran the kit's deck
 on 116 of 576 windows and judges only the rules that stock blocks keep;
