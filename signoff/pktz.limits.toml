@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 instances planned; ceiling at twice that
+# planned size: about 50,000 instances before trial synthesis; the first
+# synthesis at 16 banks gave 77,400 cells and the routed block about 85,000
+# instances, so synthesis stays within 1.5 times this ceiling
 cells = 100000
 
 [limits]
@@ -95,3 +97,9 @@ min = 87.5
 [[goal]]
 figure = "bench_packet_cycles"
 max = 46
+
+# outline at RTL freeze: 1.8 wide to 1 tall at a starting utilization of
+# 42% of the frozen netlist, 314.93 x 175.935 um
+[[goal]]
+figure = "die_area_um2"
+max = 55600
