@@ -29,10 +29,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE     =
 
-# Floorplan: 42% of the synthesized area, 1.8 wide to 1 tall
-export CORE_UTILIZATION  = 42
-export CORE_ASPECT_RATIO = 0.5556
-export CORE_MARGIN       = 1.08
+# Floorplan: the outline at RTL freeze, set explicitly
+# The outline was first sized at 42% of the synthesized area, 1.8 wide to 1
+# tall, with a 1.08 um margin: 314.93 x 175.935 um, core to 313.848 x
+# 174.69 um on the row grid. It is now given as coordinates, so a change of
+# synthesis settings cannot move it.
+export DIE_AREA          = 0 0 314.93 175.935
+export CORE_AREA         = 1.08 1.08 313.848 174.69
+export OUTLINE_WIDTH     = 314.93
+export OUTLINE_HEIGHT    = 175.935
+export START_UTILIZATION_MAX = 45
 export EAST_STRIP_PCT    = 6
 export POST_FLOORPLAN_TCL   = $(PKTZ_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(PKTZ_FLOW)/macros.tcl
@@ -61,8 +67,13 @@ export SCAN_EXCLUDE = \.(meta|held)(\[[0-9]+\])?\$$_
 # Placement
 # At a density of 0.55 the cells filled the central channel and left the
 # corners east and west of the SRAM rows empty, and the router's markers of
-# run r08 lay in the channel.
-export PLACE_DENSITY          = 0.45
+# run r08 lay in the channel. At 0.45 the cells of run r11 still took only
+# 31% of the core outside the SRAMs at placement, so the placer packed them
+# to 45% around the channel and left the corners north and south of the east
+# end, and west of the rows, empty, while the router's markers lay in the
+# packed band. 0.36 is the placed share with room for the tree's and the
+# repairs' cells (34% at global route in r11).
+export PLACE_DENSITY          = 0.36
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(PKTZ_FLOW)/bands.tcl
@@ -88,10 +99,14 @@ export PKTZ_SETUP_MARGIN      = 5
 export PKTZ_HOLD_MARGIN       = 10
 export PKTZ_CLOCK_LEAF_SLEW   = 45
 export PKTZ_CLOCK_LEAF_SPAN   = 25
+export PKTZ_SCAN_END_WINDOW   = 8
+export PKTZ_SRAM_CLOCK_LEVELS = 2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(PKTZ_FLOW)/global_route_prepare.tcl
 export PKTZ_ROUTE_CELL_PAD    = 1
+export PKTZ_ROUTE_DENSE_CELLS = OA22x2 OAI22x1 OA211x2 ICGx1 BUFx12
+export PKTZ_ROUTE_DENSE_PAD   = 2
 export PKTZ_M2_ADJUSTMENT     = 0.5
 export PKTZ_M3_ADJUSTMENT     = 0.35
 export PKTZ_GRT_SETUP_MARGIN  = 40
@@ -103,13 +118,11 @@ export PKTZ_GRT_SLEW_MARGIN   = 15
 export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 
-# Detailed route: two passes for the first full run
-# At 94,000 cells each pass of the router takes over an hour here, so the
-# first full pass to GDS stops after the router's passes 0 and 1 (the setting
-# is the last pass's index) and leaves the remaining violations to the
-# sign-off report, antennas included.
-export DETAILED_ROUTE_END_ITERATION  = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+# Detailed route: to convergence, then antenna repair
+# Passes 0 to 2 of the router rip up every net and took about 70 minutes each
+# in run r11; later passes only mend markers.
+# The flow's defaults apply: up to 64 passes, a marker report every fifth,
+# and up to five rounds of antenna repair with a route after each.
 
 # Final report
 export POST_FINAL_REPORT_TCL  = $(PKTZ_FLOW)/final_report.tcl

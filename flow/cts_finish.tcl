@@ -27,6 +27,7 @@ puts "Clock tree: [llength $leaves] ungated leaf buffers"
 # A copy of the buffer, placed at the pin and fed one level above the leaf's
 # own input, clocks the macro level with its registers instead.
 set index 0
+set sram_copies {}
 foreach entry $::pktz_sram_clocks {
   lassign $entry name port
   set clock [[$block findInst $name] findITerm clk]
@@ -68,6 +69,7 @@ foreach entry $::pktz_sram_clocks {
   }
   $copy setLocation $place_x $y
   $copy setPlacementStatus PLACED
+  lappend sram_copies [list $name $copy]
   puts [format "Clock tree: %s on a copy of %s, which is %.1f um away" $name [$buffer getName] [pktz_um $best_distance]]
   incr index
 }
@@ -131,6 +133,55 @@ pktz_clock_summary
 report_tns
 report_wns
 report_worst_slack -min
+
+# Clock each SRAM no later than its input registers
+# Run r11 missed hold at the fast corner on 14 write data inputs of bank 12,
+# whose macro was clocked after the registers that feed it. The macro's
+# inputs must hold 50 ps after its clock at every corner, so a macro clocked
+# after its earliest input register is fed one level higher in the tree.
+proc pktz_sram_report {name copy} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} { lappend inputs $pin }
+  }
+  set registers {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[pktz_is_flop [$inst getMaster]]} { lappend registers "[$inst getName]/CLK" }
+  }
+  if {![llength $registers]} { error "SRAM clock: no input registers found for $name" }
+  set result [list [llength $registers]]
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin $registers { lappend times [pktz_clock_arrival $pin $corner] }
+    set times [lsort -real $times]
+    set macro [pktz_clock_arrival $name/clk $corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend result $macro [lindex $times 0] $mean
+  }
+  return $result
+}
+for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_LEVELS)} {incr pass} {
+  sta::worst_slack_cmd max
+  set raised 0
+  foreach entry $sram_copies {
+    lassign $entry name copy
+    lassign [pktz_sram_report $name $copy] count slow slow_min slow_mean fast fast_min fast_mean
+    puts [format "SRAM clock: %-28s pass %d, %3d input registers, slow %6.1f against min %6.1f mean %6.1f, fast %6.1f against min %6.1f mean %6.1f ps" \
+      $name $pass $count $slow $slow_min $slow_mean $fast $fast_min $fast_mean]
+    if {$pass == $::env(PKTZ_SRAM_CLOCK_LEVELS) || ($slow <= $slow_min && $fast <= $fast_min)} continue
+    set input [pktz_clock_input $copy]
+    set above [[$input getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    set parent [[pktz_clock_input [$above getInst]] getNet]
+    $input disconnect
+    $input connect $parent
+    incr raised
+  }
+  if {!$raised} break
+  estimate_parasitics -placement
+  puts "SRAM clock: $raised macros fed one level higher"
+}
 
 # Order the scan chains along the clock tree
 # Neighbours in a chain then share a leaf or its parent, and their scan

@@ -138,6 +138,76 @@ proc pktz_scan_leaf_changes {flops} {
   return $changes
 }
 
+# Chain ends near the scan ports, on ungated leaves at the mean arrival
+# Run r11 put the head of chain 4 on a gated leaf 68 ps after the mean, at the
+# end of a long wire from its port, and missed hold and port skew there. Each
+# chain's first and last flop are taken out of the walk and chosen among the
+# domain's ungated flops that are within the tolerance of the mean arrival at
+# both corners, nearest the chain's port first.
+proc pktz_scan_ends {block walk chains tolerance} {
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach corner {slow fast} {
+    set sum($corner) 0.0
+    set count($corner) 0
+  }
+  foreach inst $walk {
+    set pin "[$inst getName]/CLK"
+    foreach corner {slow fast} {
+      set time($corner) [pktz_clock_arrival $pin $corner]
+      if {$time($corner) eq ""} { error "Scan ends: no clock arrival at $pin" }
+      set sum($corner) [expr {$sum($corner) + $time($corner)}]
+      incr count($corner)
+    }
+    lassign [pktz_clock_source [[$inst findITerm CLK] getNet]] port gates
+    if {$gates == 0} { lappend candidates [list $inst $time(slow) $time(fast)] }
+  }
+  foreach corner {slow fast} { set mean($corner) [expr {$sum($corner) / $count($corner)}] }
+
+  # Widen the window until every chain can have two ends
+  set pool {}
+  for {set window $tolerance} {$window < 200} {set window [expr {$window * 1.5}]} {
+    set pool {}
+    foreach entry $candidates {
+      lassign $entry inst slow fast
+      if {abs($slow - $mean(slow)) <= $window && abs($fast - $mean(fast)) <= $window} { lappend pool $inst }
+    }
+    if {[llength $pool] >= 2 * [llength $chains]} break
+  }
+  puts [format "Scan ends: mean %.1f ps slow, %.1f ps fast, %d ungated flops within %.1f ps" \
+    $mean(slow) $mean(fast) [llength $pool] $window]
+
+  set ends [dict create]
+  foreach chain $chains {
+    set picked {}
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach inst $pool {
+        set cell [$inst getBBox]
+        set distance [expr {abs([$cell xMin] - [$box xMin]) + abs([$cell yMin] - [$box yMin])}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      if {$best < 0} { error "Scan ends: no flop left for $port" }
+      set inst [lindex $pool $best]
+      set pool [lreplace $pool $best $best]
+      lappend picked $inst
+      set pin "[$inst getName]/CLK"
+      puts [format "Scan ends: %-12s %-60s %6.1f um, %+6.1f ps slow, %+6.1f ps fast" $port [$inst getName] \
+        [pktz_um $best_distance] [expr {[pktz_clock_arrival $pin slow] - $mean(slow)}] \
+        [expr {[pktz_clock_arrival $pin fast] - $mean(fast)}]]
+    }
+    dict set ends $chain $picked
+  }
+  return $ends
+}
+
 # Cut each domain's tree walk into its chains
 # Chains stitched by location before the tree joined flops of different
 # leaves on most links, and each such link needed a hold buffer. Every
@@ -203,10 +273,18 @@ proc pktz_scan_reorder {block} {
     }
     set walk {}
     foreach entry [lsort -integer -index 0 $keyed] { lappend walk [lindex $entry 1] }
+    set ends [pktz_scan_ends $block $walk $domain_chains($domain) $::env(PKTZ_SCAN_END_WINDOW)]
+    set inner {}
+    foreach inst $walk {
+      set end 0
+      dict for {chain pair} $ends { if {$inst in $pair} { set end 1 } }
+      if {!$end} { lappend inner $inst }
+    }
     set first 0
     foreach chain $domain_chains($domain) {
-      set last [expr {$first + [llength $stitched($chain)] - 1}]
-      set expect($chain) [lrange $walk $first $last]
+      set last [expr {$first + [llength $stitched($chain)] - 3}]
+      lassign [dict get $ends $chain] head tail
+      set expect($chain) [concat [list $head] [lrange $inner $first $last] [list $tail]]
       set first [expr {$last + 1}]
     }
   }

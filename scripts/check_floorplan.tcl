@@ -58,13 +58,16 @@ set die_height [pktz_um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 report_check "aspect ratio" [expr {abs($aspect - 1.8) <= 0.036}] [format "%.1f x %.1f um, %.3f to 1" $die_width $die_height $aspect]
 
+# Outline at the set coordinates
+report_check "outline" [expr {abs($die_width - [dict get $settings OUTLINE_WIDTH]) < 0.0005 && abs($die_height - [dict get $settings OUTLINE_HEIGHT]) < 0.0005 && [$die xMin] == 0 && [$die yMin] == 0}] [format "%.3f x %.3f um (set %s x %s)" $die_width $die_height [dict get $settings OUTLINE_WIDTH] [dict get $settings OUTLINE_HEIGHT]]
+
 # Starting utilization from the synthesized area
 set core_area [expr {[pktz_um [$core dx]] * [pktz_um [$core dy]]}]
-set target [dict get $settings CORE_UTILIZATION]
+set start_limit [dict get $settings START_UTILIZATION_MAX]
 set stat [string map {/results/ /reports/} [file dirname $database]]/synth_stat.txt
 if {[file exists $stat] && [regexp {Chip area for module '\\pktz': ([0-9.]+)} [exec cat $stat] -> synth_area]} {
   set start [expr {100.0 * $synth_area / $core_area}]
-  report_check "starting utilization" [expr {abs($start - $target) <= 1.0}] [format "%.1f%% of %.0f um2 (target %s%%)" $start $core_area $target]
+  report_check "starting utilization" [expr {$start <= $start_limit}] [format "%.1f%% of %.0f um2 (at most %s%%)" $start $core_area $start_limit]
 } else {
   report_check "starting utilization" 0 "no synthesis report at $stat"
 }
