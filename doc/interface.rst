@@ -94,6 +94,12 @@ frame that end before the cut are sent as usual, the rest of it is
 discarded, ``FRAME_CUTS`` counts one and the timestamp steps one frame. The
 first frame start after the stream is enabled is never a cut.
 
+The cut is taken, and counted, when the stream's packets reach it, which is
+once every packet of the old frame that ends before the cut has been picked
+and all its reads of the ring issued. While one of them still has more than
+nine beats to send on ``m_packet_``, the cut is not taken, so with the
+packet output stalled a cut can be taken long after its frame start.
+
 Port stalls
 ~~~~~~~~~~~
 
@@ -315,10 +321,15 @@ Writes to an enabled stream
 
 A ``CTRL`` write that clears ``ENABLE`` is always accepted, and ``FORMAT``
 then keeps its value. The stream's packets already picked are sent whole,
-and no packet of it is picked afterwards. A ``CTRL`` write that keeps
-``ENABLE`` set is accepted when its ``FORMAT`` equals the current one and
-refused otherwise. The other registers are accepted or refused as the table
-shows.
+and no packet of it is picked and no frame cut of it is taken afterwards. A
+cut that the stream's packets have not reached by then is never counted.
+From the answer to that write until the stream is enabled again, only
+``DROPPED`` counts, and ``PACKETS``, ``LINE_ERRORS``, ``FRAME_CUTS``,
+``SEQ`` and ``TIMESTAMP`` keep their values unless they are written.
+
+A ``CTRL`` write that keeps ``ENABLE`` set is accepted when its ``FORMAT``
+equals the current one and refused otherwise. The other registers are
+accepted or refused as the table shows.
 
 Resets at the ports
 -------------------
@@ -375,7 +386,8 @@ pick in one cycle
 write to ``TS_STEP`` and a frame step in    The step adds the old value.
 one cycle
 write clearing ``ENABLE`` and a packet      Order free. A packet picked in that cycle is
-pick in one cycle                           sent whole.
+pick or a frame cut in one cycle            sent whole, and a cut taken in that cycle is
+                                            counted.
 any other configuration write to a          Accepted or refused as the register map states.
 running stream
 a second request to the node while it is    The second is answered RETRY in place. The

@@ -300,6 +300,10 @@ one and the timestamp steps one frame. Packets of the old frame that lie
 wholly before the cut are sent as usual. A lost or short line therefore costs
 at most the rest of its frame (R5 and S1).
 
+The scheduler takes a cut, like a packet, only while the stream is enabled, so
+a cut still pending when ``ENABLE`` falls is never taken, and the next enable
+clears it in the ingress.
+
 One cut is held per stream. A second frame start while a cut is still
 pending waits at the head of the skid buffer until the gather takes the
 first one.
@@ -490,7 +494,9 @@ Run                  What it covers
 ``all_resets``       both resets together in each ring cycle of a write, from
                      a random start state, with the through-bus checked
 ``stream_errors``    disabled and newly enabled streams, lost, short and long
-                     lines, stray line starts and frame cuts
+                     lines, stray line starts and frame cuts, then each
+                     stream disabled while its cut waits behind a stalled
+                     packet
 ``random``           random settings and traffic, then every stream disabled
                      and enabled again with STATUS.BUSY clear
 ===================  ==========================================================
@@ -709,17 +715,28 @@ used only where a path needs it, on at most 32% of instances.
 Size
 ----
 
-The figures below come from the first synthesis at 16 banks, flat, at the
-slow corner (first synthesis record in runs/). It has 77,875 cells including
-the 16 macros, 22,668 um² of Liberty area and 20,635 flops, and 11.8% of its
-cells are SLVT.
+At 16 banks the routed block has about 85,000 instances, counting its cells
+and macros without tap, fill and decap cells (R9). The first estimate of
+about 50,000 instances was made before any synthesis, and no bank count from
+14 to 20 comes near it.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+Run r01 synthesized the block flat at 16 banks at the slow corner, from
+commit 3442ae1, whose RTL differs from the frozen RTL in one comment only
+(first synthesis record in runs/). It gave 77,409 cells, which are 77,393
+standard cells, 213 clock gates among them, and the 16 macros. The netlist
+has 22,599 um² of Liberty area and 20,451 flops, and 9,152 of its cells
+(11.8%) are SLVT.
 
 ========================================  ==========
 Unit                                      Flip-flops
 ========================================  ==========
-configuration registers                   3,530
-output queue and register                 2,651
+bank slices, 16 × 326                     5,216
+configuration registers                   3,562
 raster ingress and ring pointers          2,518
+output queue and register                 2,435
 packet scheduler                          1,855
 crossbar (1,024 mouth, 320 lane, 176      1,520
 control)
@@ -728,22 +745,29 @@ header unit                               970
 rotator                                   694
 address generator                         421
 register ring node                        168
-bank slices, 16 × 326                     5,216
 reset synchronizers                       4
-total                                     20,635
+total                                     20,451
 ========================================  ==========
 
-The RTL has changed in two units since that run. The output unit now keeps a
-kept-octet count in place of ``tkeep`` and has 2,435 flops, and the
-configuration registers gain 32 flops for the carries of their counters.
+Routed block
+~~~~~~~~~~~~
 
-The specification's 50,000 instances count the cells and macros of the
-routed block, without tap, fill and decap cells (R9). The instance estimate
-is the synthesized cells, plus five hold buffers on each SRAM input (74
-inputs, 5,920 buffers at 16 banks), a buffer at each port (about 1,790) and a
-clock buffer for about every twenty sinks (about 1,030). That is about
-86,600 instances, which misses 50,000 by far more than a bank pair's worth
-(about 2,200 instances), so no bank count from 14 to 20 brings the block to
-that figure. The excess is in the flops, 20,635 against the 15,500 of the
-planning estimate, and in the logic that loads and selects them. The block is
-built at 16 banks.
+The estimate of the routed block adds to the synthesized cells five hold
+buffers on each SRAM input (74 inputs, 5,920 buffers at 16 banks), a buffer
+at each signal port (about 1,790) and a clock buffer for about every twenty
+sinks (about 1,020). That gives about 86,100 instances. Run r11, the routed
+block built from a clean checkout, has 85,388 instances, which are 85,372
+cells and the 16 macros. Its hold repairs added 3,468 buffers, 3,175 after
+the clock tree and 293 at global routing.
+
+Bank count
+~~~~~~~~~~
+
+A bank pair is worth about 2,200 instances. At 14 banks, the smallest count
+allowed, the block would still have about 83,000 instances, and 14 is not a
+multiple of four, so it would also need the lane mux that is not built (see
+Parameters). 18 and 20 banks only add. Most of the excess over the first
+estimate lies in units whose size does not follow the bank count. These are
+the configuration registers and counters that the register map needs, the
+ingress with its skid buffer and ring pointers, and the output queue, with
+8,515 flops together. The block is therefore built at 16 banks.

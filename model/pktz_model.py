@@ -147,6 +147,9 @@ class StreamModel:
         self.stream = stream
         self.seq = settings.seq & 0xFFFFFFFF
         self.accumulator = (settings.timestamp & 0xFFFFFFFF) << 2
+        self.enabled = True
+        self.output_held = False
+        self.cut_pending = False
         self.synced = False
         self.started = False
         self.frame = bytearray()
@@ -156,6 +159,7 @@ class StreamModel:
         self.next_packet = 0
         self.packets = []
         self.counters = {"PACKETS": 0, "DROPPED": 0, "LINE_ERRORS": 0, "FRAME_CUTS": 0}
+        self.snapshots = {}
 
     @property
     def timestamp(self):
@@ -178,25 +182,62 @@ class StreamModel:
             self.counters["LINE_ERRORS"] += 1
             self.synced = False
 
-    def start_frame(self):
-        if self.started and not self.frame_complete():
-            self.counters["FRAME_CUTS"] += 1
-            self.step_timestamp()
-        self.started = True
-        self.synced = True
+    def clear_frame(self):
         self.frame = bytearray()
         self.rows_done = 0
         self.beat_in_line = 0
         self.line_data = bytearray()
         self.next_packet = 0
 
-    def beat(self, data, line_start, frame_start, last, enabled=True):
+    def start_frame(self):
+        if self.started and not self.frame_complete():
+            self.cut_pending = True
+        self.started = True
+        self.synced = True
+        self.clear_frame()
+        self.take_cut()
+
+    def take_cut(self):
+        """Count a pending cut once the stream's packets can reach it."""
+        if self.cut_pending and self.enabled and not self.output_held:
+            self.counters["FRAME_CUTS"] += 1
+            self.step_timestamp()
+            self.cut_pending = False
+
+    def disable(self):
+        """Clear ENABLE. No packet is picked and no cut is taken until the next enable."""
+        self.enabled = False
+
+    def enable(self):
+        """Set ENABLE again, which empties the ring and drops SYNCED and a pending cut."""
+        self.enabled = True
+        self.synced = False
+        self.started = False
+        self.cut_pending = False
+        self.clear_frame()
+
+    def hold_output(self, held):
+        """Hold or free the packet output.
+
+        Held stands for m_packet_tready low with more than nine beats of the
+        old frame's last packet still to send, so the stream's packets cannot
+        reach a cut. Packets are still picked in the model while it is held.
+        """
+        self.output_held = held
+        if not held:
+            self.take_cut()
+            self.gather()
+
+    def beat(self, data, line_start, frame_start, last):
         """Judge one raster beat accepted on the port, as the raster input rules state."""
         settings = self.settings
-        if not enabled:
+        if not self.enabled:
             self.drop()
             return
         if frame_start and line_start:
+            # The port holds a frame start behind a cut that is not yet taken.
+            if self.cut_pending:
+                raise ValueError("frame start waits at the port behind a pending cut")
             self.start_frame()
         elif not self.synced:
             self.drop()
@@ -238,6 +279,8 @@ class StreamModel:
     def gather(self):
         """Pick every packet whose data is complete."""
         settings = self.settings
+        if not self.enabled or self.cut_pending:
+            return
         while True:
             start = self.next_packet * settings.payload_octets
             end = min(start + settings.payload_octets, settings.frame_octets)
@@ -293,12 +336,29 @@ def send_line_event(model, event):
         model.beat(chunk, line_start, frame_start, last)
 
 
+def registers(model):
+    """Return the counters, SEQ and TIMESTAMP as the register map names them."""
+    values = dict(model.counters)
+    values["SEQ"] = model.seq
+    values["TIMESTAMP"] = model.timestamp
+    return values
+
+
 def run_case(case):
-    """Run the raster events of a case file and return the stream model."""
+    """Run the events of a case file and return the stream model."""
     model = StreamModel(StreamSettings.from_dict(case["settings"]))
     for event in case.get("events", [{"frames": case.get("frames", 1)}]):
         if "frames" in event:
             send_frames(model, event["frames"], event.get("first_frame", 0))
+        elif "enable" in event:
+            if event["enable"]:
+                model.enable()
+            else:
+                model.disable()
+        elif "output_held" in event:
+            model.hold_output(event["output_held"])
+        elif "snapshot" in event:
+            model.snapshots[event["snapshot"]] = registers(model)
         else:
             send_line_event(model, event)
     return model

@@ -88,10 +88,27 @@ def check_case(case):
             if data[:len(wanted)] != wanted:
                 problems.append(f"packet {index} beat {beat} {data.hex()}, expected {wanted.hex()}")
 
-    # accumulator after the last frame
+    # registers at named points of the run
+    for name, values in expect.get("snapshots", {}).items():
+        if name not in stream.snapshots:
+            problems.append(f"snapshot {name} missing")
+            continue
+        for register, value in values.items():
+            seen = stream.snapshots[name][register]
+            if seen != value:
+                problems.append(f"{name}: {register} {seen}, expected {value}")
+
+    # accumulator and sequence number after the last frame
     if "final_timestamp" in expect and stream.timestamp != expect["final_timestamp"]:
         problems.append(f"timestamp {stream.timestamp}, expected {expect['final_timestamp']}")
+    if "final_seq" in expect and stream.seq != expect["final_seq"]:
+        problems.append(f"SEQ {stream.seq}, expected {expect['final_seq']}")
     return problems
+
+
+def registers_of(stream):
+    values = model.registers(stream)
+    return values["PACKETS"], values["FRAME_CUTS"], values["SEQ"], values["TIMESTAMP"]
 
 
 def residue_lines():
@@ -214,6 +231,45 @@ class Timestamps(unittest.TestCase):
             self.assertEqual(packet.timestamp, (0xFFFFF000 + frame * 6006 // 4) % (1 << 32))
         self.assertEqual(stream.timestamp, (0xFFFFF000 + 1501500) % (1 << 32))
         say("59.94 timestamps: 1,000 frames across the 32-bit wrap match")
+
+
+class HeldCuts(unittest.TestCase):
+
+    def held_cut(self):
+        """Return a stream with one packet picked and a cut waiting behind the held output."""
+        settings = model.StreamSettings(0, 480, 4, 240, seq=1280, timestamp=28672, ts_step=6006)
+        stream = model.StreamModel(settings)
+        stream.line(model.raster_line(0, settings.line_octets), frame_start=True)
+        stream.hold_output(True)
+        stream.line(model.raster_line(0, settings.line_octets, frame=1), frame_start=True)
+        self.assertEqual(len(stream.packets), 1)
+        self.assertEqual(stream.counters["FRAME_CUTS"], 0)
+        self.assertEqual(stream.timestamp, 28672)
+        return stream
+
+    def test_cut_taken_when_output_frees(self):
+        stream = self.held_cut()
+        stream.hold_output(False)
+        self.assertEqual(stream.counters["FRAME_CUTS"], 1)
+        self.assertEqual(stream.timestamp, 30173)
+        self.assertEqual([packet.timestamp for packet in stream.packets], [28672, 30173])
+        self.assertEqual(stream.packets[1].rows, [(1200, 0, 0)])
+        say("held cut: taken when the output frees, new frame's first packet follows")
+
+    def test_cut_never_taken_after_disable(self):
+        stream = self.held_cut()
+        stream.disable()
+        stream.hold_output(False)
+        stream.enable()
+        self.assertEqual(registers_of(stream), (1, 0, 1281, 28672))
+        say("held cut: a disable leaves PACKETS, FRAME_CUTS, SEQ and TIMESTAMP as they were")
+
+    def test_second_frame_start_waits(self):
+        stream = self.held_cut()
+        line = model.raster_line(0, stream.settings.line_octets, frame=2)
+        with self.assertRaises(ValueError):
+            stream.line(line, frame_start=True)
+        say("held cut: a second frame start is refused while the first cut waits")
 
 
 class BankScheduling(unittest.TestCase):

@@ -2376,6 +2376,81 @@ module pktz_tb;
       fail("a fault was not seen by the reference as planned");
     end
     check_all_counters();
+
+    // disable every stream in turn with its cut not yet taken
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (ref_enabled[s]) begin
+        stream_disable(s);
+        stream_settle(s);
+      end
+      disable_with_cut(s);
+    end
+  endtask
+
+  // disable a stream whose cut is not yet taken
+  task automatic disable_with_cut(input int s);
+    int cuts;
+    longint sent;
+    note($sformatf("stream %0d disabled while a frame cut waits behind a stalled packet", s));
+    ready_mode = READY_LOW;
+    dma_gap_pct = 0;
+    dma_fault[s] = FAULT_NONE;
+    stream_configure(s, 0, 480, 4, 240, 32 * s, 32, 32'h0000_0500, 32'h0000_7000);
+    stream_enable(s);
+    cuts = ref_cuts[s];
+
+    // hold the first packet at the output
+    stream_send(s, 1);
+    while (!(m_packet_tvalid && m_packet_tuser == {1'b1, 3'(s)})) begin
+      @(posedge core_clk);
+    end
+
+    // cut the frame after its first line
+    dma_fault[s] = FAULT_NEW_FRAME;
+    stream_send(s, 1);
+    while (!dma_idle()) begin
+      @(posedge core_clk);
+    end
+    repeat (50) @(posedge core_clk);
+
+    // The held packet has 39 beats and only nine can be issued ahead of the
+    // stalled output, so the stream's packets cannot reach the cut yet.
+    reg_check(stream_reg(s, REG_FRAME_CUTS), 32'(cuts), "FRAME_CUTS with the cut not yet reached");
+    reg_check(stream_reg(s, REG_TIMESTAMP), 32'h0000_7000, "TIMESTAMP with the cut not yet reached");
+
+    // disable, then let the held packet go
+    stream_disable(s);
+    sent = out_packets[s];
+    ready_mode = READY_HIGH;
+    while (out_packets[s] == sent) begin
+      @(posedge core_clk);
+    end
+    stream_settle(s);
+    repeat (200) @(posedge core_clk);
+    reg_check(stream_reg(s, REG_FRAME_CUTS), 32'(cuts), "FRAME_CUTS of a stream disabled before its cut");
+    reg_check(stream_reg(s, REG_TIMESTAMP), 32'h0000_7000, "TIMESTAMP of a stream disabled before its cut");
+    reg_check(stream_reg(s, REG_SEQ), 32'h0000_0501, "SEQ of a stream disabled before its cut");
+    reg_check(stream_reg(s, REG_PACKETS), 32'(out_packets[s]), "PACKETS of a stream disabled before its cut");
+
+    // The reference counted the cut at its frame start, but the stream was
+    // disabled before its packets reached it, so the cut is never taken.
+    ref_cuts[s] = cuts;
+    ref_ts[s] = {32'h0000_7000, 2'b00};
+    ref_seq[s] = 32'h0000_0501;
+
+    // enable again and send one whole frame
+    note($sformatf("stream %0d enabled again, its pending cut discarded", s));
+    dma_row[s] = 0;
+    stream_enable(s);
+    reg_check(stream_reg(s, REG_FRAME_CUTS), 32'(cuts), "FRAME_CUTS after the enable");
+    reg_check(stream_reg(s, REG_TIMESTAMP), 32'h0000_7000, "TIMESTAMP after the enable");
+    stream_send(s, 4);
+    drain(20000, "frame after the enable");
+    check_counters(s);
+    reg_check(stream_reg(s, REG_TIMESTAMP), ref_ts[s][33:2], "TIMESTAMP after the frame");
+    reg_check(stream_reg(s, REG_SEQ), ref_seq[s], "SEQ after the frame");
+    note($sformatf("stream %0d: %0d packets, %0d frame cuts, none counted across the disable", s,
+                   out_packets[s], cuts));
   endtask
 
   task automatic test_random();
