@@ -379,7 +379,7 @@ if {$stage eq "final"} {
   set share [expr {100.0 * $slvt / $counted}]
   report_check "SLVT share" [expr {$share <= 32.0}] [format "%.1f%% of %d instances (at most 32%%)" $share $counted]
   # Instance estimate of the first synthesis, derived in the plan
-  set estimate 86600
+  set estimate 86100
   set limits [open [file join $root signoff pktz.limits.toml]]
   if {![regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> ceiling]} {
     error "no cells limit in pktz.limits.toml"
