@@ -16,17 +16,21 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+VIEWS          = $(CURDIR)/build/views
+
+# Each stage runs again only when its inputs change
+STAGE = python3 scripts/stages.py --views $(VIEWS)
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad
 
 synth:
-	$(FLOW_MAKE) synth
+	$(STAGE) synth $(FLOW_MAKE)
 
 floorplan: synth
-	$(FLOW_MAKE) floorplan
+	$(STAGE) floorplan $(FLOW_MAKE)
 
 place: floorplan
-	$(FLOW_MAKE) place
+	$(STAGE) place $(FLOW_MAKE)
 
 check-floorplan: place
 	PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb \
@@ -39,24 +43,37 @@ check-floorplan-bad: place
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
-.PHONY: cts grt route finish views
+.PHONY: cts grt route eco finish views do-eco do-views
 
 cts: place
-	$(FLOW_MAKE) cts
+	$(STAGE) cts $(FLOW_MAKE)
 
 grt: cts
-	$(FLOW_MAKE) grt
+	$(STAGE) grt $(FLOW_MAKE)
 
 route: grt
-	$(FLOW_MAKE) route
+	$(STAGE) route $(FLOW_MAKE)
 
-finish: route
-	$(FLOW_MAKE) finish
+eco: route
+	$(STAGE) eco $(FLOW_MAKE)
 
-# Hand-off views, each corner in its own session
-VIEWS = $(CURDIR)/build/views
+finish: eco
+	$(STAGE) finish $(FLOW_MAKE)
 
 views: finish
+	$(STAGE) views $(FLOW_MAKE)
+
+# Repair on the routed block
+# Its result replaces 5_route.odb, which the final stage reads.
+ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
+ECO_THREADS = 4
+
+do-eco:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)
+	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+
+# Hand-off views, each corner in its own session
+do-views:
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/pktz.gds
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/pktz.sdc
