@@ -114,7 +114,10 @@ export PKTZ_GRT_SETUP_MARGIN  = 40
 # tree's repair leaves most short paths just over its 10 ps, and added about
 # 100 buffers a minute; run r10 missed hold by 6.2 ps at FF with 10.
 export PKTZ_GRT_HOLD_MARGIN   = 10
-export PKTZ_GRT_SLEW_MARGIN   = 15
+# The extracted wires of run r11 had up to 1.44 times the capacitance that
+# the layer values give on the same routes, and 17 pins that the repair had
+# left under 272 ps reached up to 0.359 ns. At 30% the repair aims at 224 ps.
+export PKTZ_GRT_SLEW_MARGIN   = 30
 export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 

@@ -1,9 +1,9 @@
 # Before global routing
 
 # Repair with margins for the routed wires
-# Run r08 lost 33 ps of setup slack and gained up to 9% of data slew between
-# the global-route estimate and the extracted routed block, and no repair
-# follows the router.
+# Run r08 lost 33 ps of setup slack between the global-route estimate and
+# the extracted routed block, and run r11 gained up to 40% of data slew on
+# long nets of single-strength drivers.
 set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(PKTZ_GRT_HOLD_MARGIN)
 set ::env(SLEW_MARGIN) $::env(PKTZ_GRT_SLEW_MARGIN)

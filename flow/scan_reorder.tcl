@@ -208,6 +208,45 @@ proc pktz_scan_ends {block walk chains tolerance} {
   return $ends
 }
 
+# Port buffer of a scan output, moved beside the port and fed by the last flop
+proc pktz_scan_tail_to_port {block port} {
+  set bterm [$block findBTerm $port]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} return
+  set buffer [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} return
+
+  # Take out the old tail's buffers ahead of it
+  set input [$buffer findITerm A]
+  set removed 0
+  while {1} {
+    set net [$input getNet]
+    set upstream [$net getFirstOutput]
+    if {$upstream eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set inst [$upstream getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set next [[$inst findITerm A] getNet]
+    unset -nocomplain ::pktz_scan_buffers([$inst getName])
+    $input disconnect
+    $input connect $next
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+
+  # Move the buffer to the port
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set source [[[$input getNet] getFirstOutput] getInst]
+  puts [format "Scan tail: %s fed by %s, %d buffers removed, %.1f um from the port buffer" $port [$source getName] \
+    $removed [pktz_um [expr {abs([[$source getBBox] xMin] - $x) + abs([[$source getBBox] yMin] - $y)}]]]
+}
+
 # Cut each domain's tree walk into its chains
 # Chains stitched by location before the tree joined flops of different
 # leaves on most links, and each such link needed a hold buffer. Every
@@ -307,6 +346,17 @@ proc pktz_scan_reorder {block} {
     $tails($chain) disconnect
     $tails($chain) connect $net
     puts "Scan reorder: chain $chain, [llength $ordered] flops, leaf changes $was -> $now"
+  }
+
+  # Move each scan output's buffer to its port
+  # The placement repair buffered the chains' tails as first stitched, and
+  # those buffers stay where the old last flops were. In run r11 the new last
+  # flop of chain 3 drove 104 um of wire north to such a buffer, whose output
+  # ran back south to the port. The old tail's buffers are removed and the
+  # port's own buffer is moved beside the port, so the repair after global
+  # routing buffers the new tail by its own length.
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    pktz_scan_tail_to_port $block "scan_out\[$chain\]"
   }
 
   # Remove the chain buffers left without loads
