@@ -21,3 +21,8 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the clock arrivals at the SRAMs and the chain ends
+source $::env(PKTZ_FLOW)/clock_report.tcl
+pktz_report_sram_clocks
+pktz_report_chain_ends
