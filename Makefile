@@ -66,7 +66,7 @@ views: finish
 # Repair on the routed block
 # Its result replaces 5_route.odb, which the final stage reads.
 ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
-ECO_THREADS = 4
+ECO_THREADS = 8
 
 do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)

@@ -127,5 +127,13 @@ export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # The flow's defaults apply: up to 64 passes, a marker report every fifth,
 # and up to five rounds of antenna repair with a route after each.
 
+# Repair after routing
+# The router's first pass visits every tile of the block however few nets
+# changed, so an ECO route costs about as much memory as the route stage
+# (run r12). The stage is off until it can run alone on the machine; off,
+# it passes the filled block on.
+export PKTZ_ECO               = 0
+export PKTZ_ECO_SLEW_MARGIN   = 5
+
 # Final report
 export POST_FINAL_REPORT_TCL  = $(PKTZ_FLOW)/final_report.tcl
