@@ -100,6 +100,7 @@ Pass   r11 markers  r13 markers  r13 time     r13 memory
 =====  ===========  ===========  ===========  ===========
 0      33,614       30,658       62.6 min     39.4 GB
 1      3,956        3,250        75.0 min     42.7 GB
+2      not run      1,677        36.9 min     42.7 GB
 =====  ===========  ===========  ===========  ===========
 
 Pass 0's markers, by type and layer, from the router's log::
