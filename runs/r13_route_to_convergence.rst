@@ -101,6 +101,9 @@ Pass   r11 markers  r13 markers  r13 time     r13 memory
 0      33,614       30,658       62.6 min     39.4 GB
 1      3,956        3,250        75.0 min     42.7 GB
 2      not run      1,677        36.9 min     42.7 GB
+3      not run      29           15.8 min     42.7 GB
+4      not run      3            2.8 min      42.7 GB
+5      not run      3            1.8 min      42.7 GB
 =====  ===========  ===========  ===========  ===========
 
 Pass 0's markers, by type and layer, from the router's log::
@@ -112,3 +115,19 @@ Pass 0's markers, by type and layer, from the router's log::
     Recheck             38   4998      0   2974      0    992      0    373      0    120      0     14
     Short                0   2325     88    587     32    768     91    336     26    261     11      3
     eolKeepOut           0   8073      0    742      0    932      0    141      0     42      0      0
+
+The three markers left after pass 4, from the router's report after pass 5::
+
+    violation type: Metal Spacing
+        srcs: inst:g_bank\[4\].u_slice.u_sram.u_macro net:clknet_0_g_bank\[3\].u_slice.g_back\[1\].u_gate.gated_clk
+        bbox = (150.6940, 148.0320) - (150.7570, 148.0560) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:VDD net:net16574
+        bbox = (201.4170, 67.7530) - (201.4200, 67.7870) on Layer M3
+    violation type: Recheck
+        srcs: net:net22265
+        bbox = (50.7550, 53.9460) - (50.7830, 53.9640) on Layer M2
+
+One is a gated clock's root wire on M4 beside bank 4's SRAM, one a signal
+beside a power via stack's M3 pad, the kind that made 17.6% of r11's
+markers.
