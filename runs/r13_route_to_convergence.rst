@@ -104,6 +104,7 @@ Pass   r11 markers  r13 markers  r13 time     r13 memory
 3      not run      29           15.8 min     42.7 GB
 4      not run      3            2.8 min      42.7 GB
 5      not run      3            1.8 min      42.7 GB
+6      not run      0            8.6 min      42.7 GB
 =====  ===========  ===========  ===========  ===========
 
 Pass 0's markers, by type and layer, from the router's log::
@@ -131,3 +132,23 @@ The three markers left after pass 4, from the router's report after pass 5::
 One is a gated clock's root wire on M4 beside bank 4's SRAM, one a signal
 beside a power via stack's M3 pad, the kind that made 17.6% of r11's
 markers.
+
+Pass 6, the first of the router's stubborn-tile passes, cleared all three::
+
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 1236284 um.
+    Total number of vias = 1097062.
+    Took 12309 seconds: detailed_route ... -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    Elapsed time: 3:26:52[h:]min:sec. CPU time: user 91106.79 sys 1313.96 (744%). Peak memory: 43737252KB.
+
+The router ended with no violation after seven passes, in 3 h 25 min at
+eight threads, and the antenna check after it found no violation, so no
+repair round ran (the platform has no diode cell, which would have stopped
+any). The stage took 3 h 27 min with fill, and the process peaked at
+43.7 GB of the machine's 47 GB (r11: 41.2 GB for two passes). The routed
+wire is 1,236 mm (r11: 1,061 mm after two passes).
