@@ -54,16 +54,21 @@ proc pktz_report_chain_ends {} {
         if {$kind eq "si"} { set pin "[[$term getInst] getName]/CLK" }
       }
     } else {
-      for {set depth 0} {$depth < 8 && $pin eq ""} {incr depth} {
+      for {set depth 0} {$depth < 32 && $pin eq ""} {incr depth} {
         set driver [[$net getFirstOutput] getInst]
         if {[pktz_is_flop [$driver getMaster]]} {
           set pin "[$driver getName]/CLK"
-        } else {
+        } elseif {[pktz_is_buffer [$driver getMaster]]} {
           set net [[$driver findITerm A] getNet]
+        } else {
+          break
         }
       }
     }
-    if {$pin eq ""} { error "Chain ends: no register found on $name" }
+    if {$pin eq ""} {
+      puts "Chain end: $name, WARNING: no register found through 32 buffers, not reported"
+      continue
+    }
     set object [get_pins $pin]
     set clock ""
     dict for {name_of_clock pins} $latencies { if {[dict exists $pins $object]} { set clock $name_of_clock } }
