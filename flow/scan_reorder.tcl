@@ -348,6 +348,19 @@ proc pktz_scan_reorder {block} {
     puts "Scan reorder: chain $chain, [llength $ordered] flops, leaf changes $was -> $now"
   }
 
+  # Rename the nets that a scan output port has left
+  # Where the old last flop's net had other loads, the port itself moves to
+  # the new last flop, and the old net keeps the port's name. The written
+  # netlist then drives the port twice (run r13, scan_out[3] and [14]).
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port "scan_out\[$chain\]"
+    set left [$block findNet $port]
+    if {$left ne "NULL" && $left ne [[$block findBTerm $port] getNet]} {
+      $left rename "scan_chain_left_$chain"
+      puts "Scan reorder: net $port, which its port has left, renamed scan_chain_left_$chain"
+    }
+  }
+
   # Move each scan output's buffer to its port
   # The placement repair buffered the chains' tails as first stitched, and
   # those buffers stay where the old last flops were. In run r11 the new last
