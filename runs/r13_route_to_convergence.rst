@@ -152,3 +152,50 @@ repair round ran (the platform has no diode cell, which would have stopped
 any). The stage took 3 h 27 min with fill, and the process peaked at
 43.7 GB of the machine's 47 GB (r11: 41.2 GB for two passes). The routed
 wire is 1,236 mm (r11: 1,061 mm after two passes).
+
+Final report
+------------
+
+The final report extracts the routed wires and times both corners under the
+flow constraints (which add 28 ps of hold uncertainty at the SRAM clock
+pins and 20 ps more hold on the scan inputs). It gives +39.3 ps of setup at
+SS and a worst hold of +21.5 ps at SS and -16.3 ps at FF, on
+``g_bank[6].u_slice.head_tag[3]`` D. The flow's own drop analysis reads
+1.47% on VDD and 1.49% on VSS, and 153 mW.
+
+The SRAM clocks against their input registers, now on the extracted wires:
+
+====  ================  ===============  ================  ===============
+Bank  SS to earliest    SS to mean       FF to earliest    FF to mean
+====  ================  ===============  ================  ===============
+0     -19.8 ps          -26.6 ps         -4.6 ps           -11.1 ps
+1     -25.2 ps          -32.7 ps         -5.9 ps           -13.1 ps
+2     -13.6 ps          -24.7 ps         +10.8 ps          +3.0 ps
+3     -40.4 ps          -47.2 ps         -8.0 ps           -14.5 ps
+4     -34.7 ps          -41.7 ps         -2.0 ps           -8.3 ps
+5     -37.8 ps          -54.6 ps         -7.9 ps           -15.5 ps
+6     -37.0 ps          -97.4 ps         -18.4 ps          -73.0 ps
+7     -21.5 ps          -36.2 ps         -14.7 ps          -26.2 ps
+8     -59.3 ps          -103.9 ps        -28.5 ps          -65.3 ps
+9     -55.1 ps          -85.1 ps         -28.4 ps          -52.8 ps
+10    -67.4 ps          -76.9 ps         -39.6 ps          -46.7 ps
+11    -67.8 ps          -74.1 ps         -41.0 ps          -46.1 ps
+12    +23.1 ps          +14.2 ps         +28.3 ps          +17.6 ps
+13    -9.4 ps           -47.9 ps         -2.0 ps           -29.7 ps
+14    -26.1 ps          -35.1 ps         -14.4 ps          -21.2 ps
+15    -21.2 ps          -41.2 ps         -7.2 ps           -23.8 ps
+====  ================  ===============  ================  ===============
+
+Fourteen macros are clocked before their earliest input register at both
+corners. Banks 2 and 12 are not, and bank 12 by 28.3 ps at FF, as at the
+clock tree, where two passes of the SRAM step left it late after the other
+macros loaded its parent net. The step must run until no macro is late.
+
+Every chain end of the core clock lies 6.7 to 15.2 ps before the clock's
+mean arrival at both corners, the fabric chains' 2.7 to 3.4 ps after it,
+and the ring chain's within 1.1 ps (r11: up to 55.7 ps after the mean at SS,
+on chain 3's last flop).
+
+The routed block has 88,098 instances, 88,082 cells and the 16 macros
+(r11: 85,388), 5.8% of them SLVT, at 48.0% of the core without fill;
+``make check-final`` passed.

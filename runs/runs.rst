@@ -16,12 +16,14 @@ r09    4e9403d   route    +7.7 ps     0           +10.0 ps    n/a       not run 
 r10    1579394   signoff  +27.9 ps    0           -6.2 ps     0         3,759     93,725      repairs before route
 r11    e7bea5a   signoff  +33.1 ps    0           -5.8 ps     0         3,956     85,372      clean checkout
 r12    4a93486   eco      +33.1 ps    0           +10.1 ps    n/a       not run   85,630      ECO, stopped
+r13    05215af   finish   +39.3 ps    0           -16.3 ps    0         0         88,082      route to zero
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
 at either corner after it (r05 and r07 load both corners together at global
 route; r08 is sign-off's, one corner at a time, with extracted parasitics).
-Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+Run r13's slack is the flow's final report on the extracted block, under
+the flow constraints (its hold at FF). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
