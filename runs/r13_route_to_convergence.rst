@@ -199,3 +199,23 @@ on chain 3's last flop).
 The routed block has 88,098 instances, 88,082 cells and the 16 macros
 (r11: 85,388), 5.8% of them SLVT, at 48.0% of the core without fill;
 ``make check-final`` passed.
+
+Restart by content
+------------------
+
+A fresh clone of commit bed7734, whose files equal those that built r13,
+with its build folder linked to r13's, ran ``make views`` in 27 s and
+reran nothing::
+
+    stage synth: unchanged
+    stage floorplan: unchanged
+    stage place: unchanged
+    stage cts: unchanged
+    stage grt: unchanged
+    stage route: unchanged
+    stage eco: unchanged
+    stage finish: unchanged
+    stage views: unchanged
+
+The change of ``flow/scan_reorder.tcl`` during the run (above) shows the
+other case: the clock tree and every later stage ran again.
