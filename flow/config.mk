@@ -100,7 +100,8 @@ export PKTZ_HOLD_MARGIN       = 10
 export PKTZ_CLOCK_LEAF_SLEW   = 45
 export PKTZ_CLOCK_LEAF_SPAN   = 25
 export PKTZ_SCAN_END_WINDOW   = 8
-export PKTZ_SRAM_CLOCK_LEVELS = 2
+export PKTZ_SRAM_CLOCK_PASSES = 6
+export PKTZ_SRAM_CLOCK_LEAD   = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = $(PKTZ_FLOW)/global_route_prepare.tcl

@@ -139,6 +139,10 @@ report_worst_slack -min
 # whose macro was clocked after the registers that feed it. The macro's
 # inputs must hold 50 ps after its clock at every corner, so a macro clocked
 # after its earliest input register is fed one level higher in the tree.
+# In run r13 two passes left bank 12 late, since the macros raised to its
+# parent net loaded that net, and routing made it 15 ps later still. The
+# step now runs until every macro leads its earliest input register by the
+# set lead at both corners.
 proc pktz_sram_report {name copy} {
   set inputs {}
   foreach pin [get_pins -of_objects [sta::find_instance $name]] {
@@ -161,7 +165,8 @@ proc pktz_sram_report {name copy} {
   }
   return $result
 }
-for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_LEVELS)} {incr pass} {
+set lead $::env(PKTZ_SRAM_CLOCK_LEAD)
+for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_PASSES)} {incr pass} {
   sta::worst_slack_cmd max
   set raised 0
   foreach entry $sram_copies {
@@ -169,7 +174,7 @@ for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_LEVELS)} {incr pass} {
     lassign [pktz_sram_report $name $copy] count slow slow_min slow_mean fast fast_min fast_mean
     puts [format "SRAM clock: %-28s pass %d, %3d input registers, slow %6.1f against min %6.1f mean %6.1f, fast %6.1f against min %6.1f mean %6.1f ps" \
       $name $pass $count $slow $slow_min $slow_mean $fast $fast_min $fast_mean]
-    if {$pass == $::env(PKTZ_SRAM_CLOCK_LEVELS) || ($slow <= $slow_min && $fast <= $fast_min)} continue
+    if {$pass == $::env(PKTZ_SRAM_CLOCK_PASSES) || ($slow <= $slow_min - $lead && $fast <= $fast_min - $lead)} continue
     set input [pktz_clock_input $copy]
     set above [[$input getNet] getFirstOutput]
     if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
