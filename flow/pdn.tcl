@@ -14,7 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along every row, and pdngen's default array
+# fills the overlap with V1 cuts at their closest pitch: the router counted
+# 4.49 million fixed V1 shapes in run r12, the largest part of the fixed
+# geometry that each of its tiles loads. One cut every 0.54 um keeps the
+# rails joined at ten points between the M5 straps' via stacks.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
