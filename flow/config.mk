@@ -131,10 +131,11 @@ export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # Repair after routing
 # The router's first pass visits every tile of the block however few nets
 # changed, so an ECO route costs about as much memory as the route stage
-# (run r12). With the rail vias spaced, the route stage's first pass held
-# 18.6 GB at 40% (run r14; run r11 held 23.1 GB at 20%), so the stage runs,
-# alone on the machine after the route stage.
-export PKTZ_ECO               = 1
+# (run r12). In run r14 the repair added 360 cells, and the router's first
+# pass over the 720 changed nets counted 1,711,679 markers at 30%, after none
+# at 20%, and held 37.8 GB when it was stopped. The stage is off until that
+# is understood; off, it passes the filled block on.
+export PKTZ_ECO               = 0
 export PKTZ_ECO_SLEW_MARGIN   = 5
 
 # Final report
