@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 # Physical flow
+FLOW_CONFIG    = $(CURDIR)/flow/config.mk
 FLOW_WORK      = $(CURDIR)/build/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/pktz/base
 # Cells the flow must not use
@@ -13,7 +14,7 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/pktz/base
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
                  AO221x1_ASAP7* OA33x2_ASAP7* OA222x2_ASAP7* AO222x2_ASAP7*
 FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 VIEWS          = $(CURDIR)/build/views
@@ -100,6 +101,42 @@ check-final-bad: finish
 signoff: views
 	bash scripts/signoff.sh
 
+# Narrow outline on the first outline's netlist
+# Each narrow-STAGE target runs STAGE again with the narrow settings and build
+# folder. stages.py starts the project's own stage recipes in a new make,
+# which takes these overrides from MAKEFLAGS.
+NARROW_WORK    = $(CURDIR)/build/narrow
+NARROW_RESULTS = $(NARROW_WORK)/results/asap7/pktz/base
+NARROW_NETLIST = $(NARROW_WORK)/netlist/pktz.v
+NARROW_STAGES  = $(addprefix narrow-,synth floorplan place cts grt route eco finish views)
+
+.PHONY: narrow-netlist $(NARROW_STAGES) check-narrow check-narrow-bad
+
+# Strip the first outline's routed netlist of its buffers and fill
+narrow-netlist: finish
+	mkdir -p $(dir $(NARROW_NETLIST))
+	PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_NETLIST=$(NARROW_NETLIST) \
+	  openroad -exit -no_splash -threads 2 -log $(NARROW_WORK)/narrow_netlist.log scripts/narrow_netlist.tcl
+
+$(NARROW_STAGES): narrow-netlist
+	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/narrow.mk FLOW_WORK=$(NARROW_WORK) \
+	  VIEWS=$(NARROW_WORK)/views $(@:narrow-%=%)
+
+# Compare the outline, pins and macros of the two routed blocks
+CHECK_NARROW = PKTZ_FIRST_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_NARROW_ODB=$(NARROW_RESULTS)/6_final.odb \
+               openroad -exit -no_splash -threads 2
+
+check-narrow: narrow-finish
+	$(CHECK_NARROW) -log $(NARROW_WORK)/check_narrow.log scripts/check_narrow.tcl
+
+# Move one west pin by a track in memory, then expect the check to fail on it.
+check-narrow-bad: narrow-finish
+	@if PKTZ_FAULT=west-pin $(CHECK_NARROW) -log $(NARROW_WORK)/check_narrow_bad.log scripts/check_narrow.tcl; \
+	then echo "check-narrow-bad: a moved west pin passed"; exit 1; \
+	elif ! grep -q '^west pins  *FAIL' $(NARROW_WORK)/check_narrow_bad.log; \
+	then echo "check-narrow-bad: the check failed, but not on the west pins"; exit 1; \
+	else echo "check-narrow-bad: failed as expected"; fi
+
 # Function checks
 SIGNOFF = signoff run signoff/pktz.toml
 
@@ -129,3 +166,4 @@ ci:
 # Own checks of the test structures
 include scripts/scan/scan.mk
 include tests/four_state/four_state.mk
+include tests/narrow/narrow.mk

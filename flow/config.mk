@@ -63,6 +63,10 @@ export SCAN_PIN_END = 35
 # Scan: chains by clock domain, in scan port order
 export SCAN_CHAINS  = core_clk 13 fab_clk 2 ring_clk 1
 export SCAN_EXCLUDE = \.(meta|held)(\[[0-9]+\])?\$$_
+# Scan flops replace plain flops at the floorplan, are stitched after global
+# placement and ordered along the clock tree. A netlist that brings its own
+# chains sets 0 and keeps their order.
+export PKTZ_SCAN_INSERT = 1
 
 # Placement
 # At a density of 0.55 the cells filled the central channel and left the

@@ -190,10 +190,13 @@ for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_PASSES)} {incr pass} {
 
 # Order the scan chains along the clock tree
 # Neighbours in a chain then share a leaf or its parent, and their scan
-# links need no hold buffer (see scan_reorder.tcl).
-pktz_scan_reorder $block
-estimate_parasitics -placement
-report_worst_slack -min
+# links need no hold buffer (see scan_reorder.tcl). A netlist that brings
+# its chains keeps their order, which is part of the frozen netlist.
+if {$::env(PKTZ_SCAN_INSERT)} {
+  pktz_scan_reorder $block
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
 
 # Free the HB delay cells for hold repair
 # The platform bars every *xp* cell. With plain buffers alone, hold repair

@@ -31,4 +31,7 @@ foreach north_name [pktz_ports $block {fbus_n_data fbus_n_ctrl}] south_name [pkt
 }
 puts "Bands: $placed port buffers fixed"
 
-source $::env(PKTZ_FLOW)/scan_stitch.tcl
+# Stitch the chains unless the netlist brings them
+if {$::env(PKTZ_SCAN_INSERT)} {
+  source $::env(PKTZ_FLOW)/scan_stitch.tcl
+}

@@ -32,6 +32,20 @@ STAGES = [
 ]
 NAMES = [stage[0] for stage in STAGES]
 
+# ORFS targets of each stage after a given netlist
+# With SYNTH_NETLIST_FILES set, ORFS synthesis copies the netlist and writes
+# no canonical RTLIL, so make's own chain to any later stage finds that file
+# missing, copies the SDC again and rebuilds every stage from 1_synth.odb.
+# These targets skip make's checks, and the manifests stand in for them.
+DIRECT = {
+    "floorplan": ["do-floorplan"],
+    "place": ["do-place"],
+    "cts": ["do-cts"],
+    "grt": ["do-grt"],
+    "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    "finish": ["do-finish", "do-gds"],
+}
+
 # Flow values read beside the settings
 FLOW_VALUES = ["FLOW_HOME", "PLATFORM_DIR", "SCRIPTS_DIR", "RESULTS_DIR", "LOG_DIR", "REPORTS_DIR",
                "OPENROAD_EXE", "YOSYS_EXE"]
@@ -71,17 +85,22 @@ def under(path, folders):
 def read_config(path):
     names = []
     text = open(path).read()
+    texts = [text]
     continued = False
     for number, line in enumerate(text.splitlines(), 1):
         stripped = line.strip()
         if continued or not stripped or stripped.startswith("#"):
             pass
+        elif match := re.fullmatch(r"include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", stripped):
+            included, included_text = read_config(os.path.join(os.path.dirname(path), match.group(1)))
+            names += included
+            texts.append(included_text)
         elif match := re.match(r"(export\s+)?([A-Za-z_]\w*)\s*(=|:=|::=|\?=|\+=)", stripped):
             names.append(match.group(2))
         else:
             fail(f"{relative(path)}:{number}: cannot read this line as a setting")
         continued = stripped.endswith("\\") and not stripped.startswith("#")
-    return list(dict.fromkeys(names)), text
+    return list(dict.fromkeys(names)), "\n".join(texts)
 
 
 def read_variables_yaml(path):
@@ -254,6 +273,9 @@ def main():
             if result.returncode != 0:
                 sys.stderr.write(result.stdout + result.stderr)
                 fail(f"cannot expand the recipe of do-{name}")
+            # A recipe that names another build would write over that build's results.
+            if "WORK_HOME" in passed and f"WORK_HOME={passed['WORK_HOME']}" not in result.stdout:
+                fail(f"the recipe of do-{name} does not run in WORK_HOME {passed['WORK_HOME']}")
             recipes[name] = result.stdout
 
     # Collect each stage's settings and files, following what its scripts read and source
@@ -386,6 +408,8 @@ def main():
     # Run the stage
     if args.stage in recipes:
         command = [args.make[0], "--no-print-directory", "-C", ROOT, f"do-{args.stage}"]
+    elif values.get("SYNTH_NETLIST_FILES") and args.stage in DIRECT:
+        command = args.make + DIRECT[args.stage]
     else:
         command = args.make + [args.stage]
     print(f"{label}: running")
