@@ -16,7 +16,7 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
-VIEWS          = $(CURDIR)/build/views
+VIEWS          = $(CURDIR)/build/handoff/pktz
 
 # Each stage runs again only when its inputs change
 STAGE = python3 scripts/stages.py --views $(VIEWS)
@@ -72,15 +72,69 @@ do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
 
-# Hand-off views, each corner in its own session
+# Hand-off views of a revision
+# The revision's sign-off configuration names its block, its signed-off
+# database and GDS, and its modes. Each corner's Liberty and SPEF, and each
+# mode's constraints at each corner, are written in a session of their own,
+# since a session with several corners gives the fast model the slow clock
+# to output.
+REVISION        ?= pktz
+HANDOFF_CONFIG  ?= signoff/$(REVISION).toml
+HANDOFF         ?= $(CURDIR)/build/handoff/$(REVISION)
+HANDOFF_THREADS ?= 4
+SIGNOFF_FILES    = python3 scripts/signoff_files.py $(HANDOFF_CONFIG)
+HANDOFF_BLOCK    = $(shell $(SIGNOFF_FILES) top)
+HANDOFF_MODES    = $(shell $(SIGNOFF_FILES) modes)
+HANDOFF_CORNERS  = ss tt ff
+# The SRAM has one typical view, which sign-off takes at every corner.
+HANDOFF_LIBS     = SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+                   TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+                   FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+HANDOFF_FLOW     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                   LOG_DIR=$(HANDOFF)/logs NUM_CORES=$(HANDOFF_THREADS) $(HANDOFF_LIBS) \
+                   HANDOFF_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_BLOCK=$(HANDOFF_BLOCK) \
+                   HANDOFF_ODB=$(shell $(SIGNOFF_FILES) odb)
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+handoff: do-views
+
 do-views:
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/pktz.gds
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/pktz.sdc
-	for corner in slow fast; do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner PKTZ_VIEW_CORNER=$$corner PKTZ_VIEWS_DIR=$(VIEWS) || exit 1; \
+	$(SIGNOFF_FILES) check
+	rm -f $(HANDOFF)/$(HANDOFF_BLOCK).* $(HANDOFF)/$(HANDOFF_BLOCK)_* $(HANDOFF)/logs/views_*
+	mkdir -p $(HANDOFF)/logs
+	cp $(shell $(SIGNOFF_FILES) gds) $(HANDOFF)/$(HANDOFF_BLOCK).gds
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract CORNERS=ss
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner HANDOFF_SDC="$(shell $(SIGNOFF_FILES) sdc $(shell $(SIGNOFF_FILES) main))" || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      CORNERS=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC="$$($(SIGNOFF_FILES) sdc $$mode)" || exit 1; \
+	  done; \
 	done
+	@echo "handoff: wrote the views of $(REVISION) in $(HANDOFF)"
+
+# Read back every view
+# The kit's files come from the flow's own settings, and the slack is set
+# beside the figures of the revision's last sign-off report.
+HANDOFF_CHECK  ?= $(CURDIR)/build/handoff_check/$(REVISION)
+HANDOFF_REPORT ?= build/signoff/$(REVISION)/report.json
+
+.PHONY: handoff-kit
+handoff-kit:
+	mkdir -p $(HANDOFF_CHECK)
+	$(HANDOFF_FLOW) print-SS_LIB_FILES print-TT_LIB_FILES print-FF_LIB_FILES \
+	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR > $(HANDOFF_CHECK)/kit.txt
+
+handoff-check: handoff-kit
+	bash scripts/handoff_check.sh $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_BLOCK) "$(HANDOFF_MODES)" \
+	  $(HANDOFF_REPORT)
+
+# Damage each view in a copy, then expect its read-back to fail.
+handoff-check-bad: handoff-kit
+	bash scripts/handoff_check_bad.sh $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_BLOCK) "$(HANDOFF_MODES)"
 
 # Outline, pin, scan, threshold and size checks of the routed block
 .PHONY: check-final check-final-bad signoff

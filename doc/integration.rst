@@ -138,3 +138,118 @@ spacing. No north or south pin lies in the east strip, so the through-bus
 wiring above and below the block is the same for both outlines. Each bus bit
 has its north and south pins at the same x, at a pitch of 0.192 um. The block's
 supply pins are its M9 straps, and signal routing uses M1 to M7 only.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=pktz`` writes the views of one revision into
+build/handoff/pktz from the database and GDS that its sign-off
+configuration, signoff/pktz.toml, names. The narrow outline is written the
+same way with ``REVISION=pktz_narrow`` once its configuration exists.
+``make views``, which ``make signoff`` runs, writes the first outline's
+views in the same place.
+
+==========================  ===================================================
+File                        Contents
+==========================  ===================================================
+``pktz.gds``                the signed-off layout, with top cell ``pktz``
+``pktz.lef``                abstract with every pin on its layer, obstructions
+                            on every layer in use, and ``VDD`` and ``VSS`` on
+                            the M9 straps
+``pktz.v``                  final netlist without fill, tap and other
+                            physical-only cells, for timing
+``pktz_physical.v``         final netlist with every cell and its supply
+                            pins, for LVS
+``pktz_ss.lib``,            timing models of the functional mode at SS, TT
+``pktz_tt.lib``,            and FF
+``pktz_ff.lib``
+``pktz_ss.spef``,           extracted parasitics at each corner
+``pktz_tt.spef``,
+``pktz_ff.spef``
+``pktz_func_ss.sdc`` and    sign-off constraints of each mode (``func``,
+so on                       ``shift``) at each corner
+``pktz_pins.csv``           every pin shape with its direction, use, side,
+                            layer, lower left corner and size in um from the
+                            outline's lower left corner
+``logs/``                   the log of each session that wrote them
+==========================  ===================================================
+
+Each Liberty model and each mode's constraints at a corner are written in an
+OpenROAD session that has only that corner loaded, because with several
+corners loaded the fast model gets the slow corner's clock to output, which
+hides hold misses at the top. The kit's SRAM has a typical view only. As in
+sign-off, that view serves at every corner and the constraints derate its
+arcs and checks by 10% both ways, so figures on SRAM paths are estimates.
+The kit has no GDS of the SRAM either, so ``fakeram_256x64`` is an empty
+cell in ``pktz.gds``, as in the flow's own GDS. ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+The models are written from the functional constraints without input
+drivers, so that no arc counts a driver that the neighbor brings itself.
+The clock's latency inside the block is part of every arc. The tool leaves
+the constraints' derates out of the models, so apply your own derates at
+the top, and cover the SRAM's typical-only view there.
+
+Each constraints file is the sign-off constraints of its mode as the timer
+reads them on the signed-off block at one corner, written out in full. It
+reads no other file, and its clocks are propagated. The sign-off constraints
+count each port budget from the clock pin of the register nearest the
+clock's mean arrival, and the timer takes that pin's late arrival for
+``-max`` and its early arrival for ``-min``. The hand-off files give the
+same delays as plain numbers that count from the clock port. An input's
+delay is its budget plus that arrival, and an output's delay is its budget
+minus it. The arrivals differ by corner, so each mode has one file a corner,
+and each file lists them in its header. Read a file on ``pktz.v`` with the
+SPEF of its corner. Its slack should then equal the slack that sign-off
+reports for that mode and corner, and ``make handoff-check`` sets the two
+side by side. The flow's own constraints, with their repair margins and
+without case analysis on the test controls, are no hand-off view.
+
+In the pin table a shape that touches one edge of the outline takes that
+edge's side. The supply straps touch no edge or two, and are listed with
+side ``area``.
+
+``make handoff-check`` reads every view back, and fails on any miss and on
+any warning from the tool that reads it. It prints the worst setup and hold
+slack of each mode at each corner from the hand-off files, beside the
+figures of the last sign-off report in build/signoff/pktz where there is one.
+
+=========================  =========================  ==========================================
+View                       Read by                    What must hold
+=========================  =========================  ==========================================
+abstract                   OpenROAD                   Macro ``pktz`` is of class BLOCK. Each pin
+                                                      has shapes, signal pins on M1 to M7 and
+                                                      supply pins on M8 or M9, with a power and a
+                                                      ground pin. M1 to M7 are obstructed. Every
+                                                      pin shape is a row of the pin table, and
+                                                      every row is a shape.
+timing models              OpenSTA                    One cell ``pktz`` has the LEF's pins as
+                                                      ports, with their directions, and setup,
+                                                      hold and clock to output arcs.
+GDS                        KLayout                    The top cell is ``pktz`` alone, its outline
+                                                      is the LEF's size, M1 to M9 hold shapes,
+                                                      and every pin has a label on its layer.
+netlists                   OpenSTA (``pktz.v``),      Every port is a LEF pin and every pin a
+                           OpenROAD                   port, with the same direction. Supply pins
+                           (``pktz_physical.v``)      are ports of the physical netlist only.
+parasitics, constraints    OpenSTA                    Every net with a load has parasitics. The
+                                                      constraints read without a warning, and
+                                                      ``check_setup`` finds no input without a
+                                                      delay, no register without a clock, no
+                                                      loop and no bad generated clock.
+=========================  =========================  ==========================================
+
+Unconstrained endpoints are left to sign-off, which judges the modes
+together, because a mode such as ``shift`` leaves some endpoints without an
+arrival for the other mode to time.
+
+``make handoff-check-bad`` damages one view at a time in a copy and passes
+only if that view's read-back fails and names the damage. The damaged views
+are these:
+
+* a signal pin dropped from the LEF
+* a Liberty arc pointed at a missing pin
+* the cell removed from a model
+* the GDS without its top cell
+* the netlist with its first input renamed
+* a constraint that names a missing port

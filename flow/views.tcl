@@ -2,42 +2,27 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-
-# Read the final constraints without input drivers
-# write_timing_model would otherwise count the clock port's driving cell
-# into every arc, and the neighbor's own driver would be counted twice.
-set corner $::env(PKTZ_VIEW_CORNER)
-set views $::env(PKTZ_VIEWS_DIR)
-set source [open $::env(RESULTS_DIR)/6_final.sdc r]
-set target [open $views/pktz_model.sdc w]
-while {[gets $source line] >= 0} {
-  if {![string match set_driving_cell* $line]} { puts $target $line }
-}
-close $source
-close $target
-read_sdc $views/pktz_model.sdc
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] views_budgets.tcl]
+read_db $::env(HANDOFF_ODB)
+set block $::env(HANDOFF_BLOCK)
+set corner $::env(CORNERS)
+set views $::env(HANDOFF_DIR)
 
 # Extract this corner's parasitics
+# The layer file gives the vias the kit's resistance, as sign-off does.
+source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/pktz_$corner.spef
-read_spef -corner $corner $views/pktz_$corner.spef
+write_spef $views/${block}_$corner.spef
+read_spef $views/${block}_$corner.spef
+puts "Views: wrote ${block}_$corner.spef"
+
+# Constrain as the main sign-off mode without input drivers
+# write_timing_model would otherwise count the clock port's driving cell
+# into every arc, and the neighbor's own driver would be counted twice.
+read_signoff_constraints $::env(HANDOFF_SDC) 1
 
 # Write the timing model with the clock's own latency inside
-set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-write_timing_model -scene $corner -library_name pktz_$corner $views/pktz_$corner.lib
-puts "Views: wrote pktz_$corner.lib and pktz_$corner.spef"
-
-# Write the abstract and netlist once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/pktz.lef
-  write_verilog -remove_cells [find_physical_only_masters] $views/pktz.v
-  puts "Views: wrote pktz.lef and pktz.v"
-}
+write_timing_model -scene $corner -library_name ${block}_$corner $views/${block}_$corner.lib
+puts "Views: wrote ${block}_$corner.lib"

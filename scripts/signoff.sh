@@ -42,6 +42,10 @@ echo "signoff: ${command[*]}"
 status=${PIPESTATUS[0]}
 verdict=$(grep -E '^SIGNOFF ' build/signoff_own/signoff.log | tail -n 1)
 
+# Read back the hand-off views beside this run's figures
+step handoff_check make handoff-check
+step handoff_check_bad make handoff-check-bad
+
 echo "signoff: own checks $passed passed, $failed failed${failures:+ (failed:$failures)}"
 echo "signoff: command verdict: ${verdict:-none}"
 if [ "$failed" -ne 0 ] || [ -z "$verdict" ]; then
