@@ -17,7 +17,7 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
-VIEWS          = $(CURDIR)/build/handoff/pktz
+VIEWS          = $(CURDIR)/build/handoff/$(REVISION)
 
 # Each stage runs again only when its inputs change
 STAGE = python3 scripts/stages.py --views $(VIEWS)
@@ -92,7 +92,7 @@ HANDOFF_LIBS     = SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
                    TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
                    FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 HANDOFF_FLOW     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                    LOG_DIR=$(HANDOFF)/logs NUM_CORES=$(HANDOFF_THREADS) $(HANDOFF_LIBS) \
                    HANDOFF_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_BLOCK=$(HANDOFF_BLOCK) \
                    HANDOFF_ODB=$(shell $(SIGNOFF_FILES) odb)
@@ -174,7 +174,7 @@ narrow-netlist: finish
 
 $(NARROW_STAGES): narrow-netlist
 	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/narrow.mk FLOW_WORK=$(NARROW_WORK) \
-	  VIEWS=$(NARROW_WORK)/views $(@:narrow-%=%)
+	  REVISION=pktz_narrow $(@:narrow-%=%)
 
 # Compare the outline, pins and macros of the two routed blocks
 CHECK_NARROW = PKTZ_FIRST_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_NARROW_ODB=$(NARROW_RESULTS)/6_final.odb \

@@ -19,6 +19,28 @@ def in_root(path):
     return os.path.join(ROOT, path)
 
 
+# Add an included table to the configuration, as sign-off does
+def merge(target, source):
+    for key, value in source.items():
+        if isinstance(value, dict):
+            merge(target.setdefault(key, {}), value)
+        elif isinstance(value, list) and isinstance(target.get(key), list):
+            target[key] += value
+        else:
+            target.setdefault(key, value)
+
+
+def load(path):
+    if not os.path.isfile(in_root(path)):
+        fail(f"{path} does not exist")
+    with open(in_root(path), "rb") as file:
+        config = tomllib.load(file)
+    includes = config.pop("include", [])
+    for included in [includes] if isinstance(includes, str) else includes:
+        merge(config, load(included))
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print what a sign-off configuration names for the hand-off.")
     parser.add_argument("config", help="sign-off configuration of the revision, such as signoff/pktz.toml")
@@ -26,11 +48,8 @@ def main():
     parser.add_argument("mode", nargs="?", help="mode, for sdc")
     args = parser.parse_args()
 
-    # Read the configuration and its design
-    if not os.path.isfile(in_root(args.config)):
-        fail(f"{args.config} does not exist")
-    with open(in_root(args.config), "rb") as file:
-        config = tomllib.load(file)
+    # Read the configuration with its includes, and its design
+    config = load(args.config)
     files = config.get("files", {})
     modes = config.get("mode", [])
     design = json.load(open(in_root(config.get("design", "design.json"))))
