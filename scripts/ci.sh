@@ -39,6 +39,7 @@ step check_floorplan_bad make check-floorplan-bad
 step signoff_early make early
 step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
+step check_narrow_test make check-narrow-test
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
