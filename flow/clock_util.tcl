@@ -151,8 +151,11 @@ proc pktz_sink_groups {items span} {
 # spans more than the given half perimeter, or halved once if they already
 # fit. The group nearest the driver stays on it. Each other group gets a copy
 # of the driver, fed from the driver's own inputs and placed among its sinks,
-# so every group keeps the same depth of tree.
-proc pktz_split_clock_leaves {limit span prefix} {
+# so every group keeps the same depth of tree. A leaf whose sinks spread over
+# more than the given spread is split too, whatever its estimated slew: in
+# run r14 a gated leaf of 97 um met the slew limit on the placement estimate,
+# was routed through 288 um and reached 328 ps at SS.
+proc pktz_split_clock_leaves {limit span spread prefix} {
   set block [ord::get_db_block]
   set worst [dict create]
   foreach inst [$block getInsts] {
@@ -173,6 +176,33 @@ proc pktz_split_clock_leaves {limit span prefix} {
     if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
       dict set worst $name $slew
     }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $worst [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set xs {}
+    set ys {}
+    set flops 0
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[pktz_is_flop [$sink getMaster]]} {
+        incr flops
+      } else {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { set tree 1 }
+        }
+      }
+      lassign [pktz_pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$tree || !$flops || [llength $xs] < 2} continue
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent > $spread} { dict set worst [$net getName] 0.0 }
   }
   set index 0
   dict for {name slew} $worst {
@@ -240,5 +270,5 @@ proc pktz_split_clock_leaves {limit span prefix} {
     puts [format "Clock tree: leaf %s at %.1f ps, %d sinks in %d groups" \
       $name $slew [llength $items] [llength $groups]]
   }
-  puts "Clock tree: [dict size $worst] leaves over $limit ps, $index driver copies"
+  puts "Clock tree: [dict size $worst] leaves over $limit ps or spread wide, $index driver copies"
 }
