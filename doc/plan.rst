@@ -577,15 +577,17 @@ and M7, and the crossbar lanes run east on M4 and M6.
 East strip and second outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The east strip is 6% of the width, 0.06 × 315.4 = 18.92 um, from x = 296.48
+The east strip is 6% of the width, 0.06 × 314.93 = 18.9 um, from x = 296.03
 um to the east edge. It holds no macro and no north or south pin.
 
-The second outline is 296.48 × 176.2 um. It starts from the first outline's
-scan-inserted netlist and keeps every macro and every north, south and west
-pin at its coordinates. East pins move in with the edge and keep their order
-and spacing. Its core is 294.28 × 173.88 = 51,170 um², so its utilization is
-22,897 / 51,170 = 44.7% at the start, and repair buffers raise it towards
-48%.
+The second outline is 296.03 × 175.935 um. It starts from the first
+outline's routed netlist with the clock tree, the port, repair and hold
+buffers and the fill removed, so the scan chains keep their order, and it
+keeps every macro and every north, south and west pin at its coordinates.
+East pins move in with the edge and keep their order and spacing. Its core
+is 293.868 × 173.61 = 51,018 um², so the scan-inserted cells of about
+22,900 um² fill 44.9% of it at the start, and repair buffers raise that
+towards 48%.
 
 Pins
 ~~~~
