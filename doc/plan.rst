@@ -552,8 +552,8 @@ back to back.
 * The macros block M1 to M4 only, so M5 to M7 cross them.
 
 The 35 um west of the rows holds the raster ingress, so the input register
-sits within 30 um of the west edge. The 63.6 um between the rows' east end
-and the east strip (x = 232.88 to 296.48 um) holds the rotator, header unit,
+sits within 30 um of the west edge. The 63.2 um between the rows' east end
+and the east strip (x = 232.88 to 296.03 um) holds the rotator, header unit,
 configuration registers and output queue, and the ring node east of the
 south row.
 
