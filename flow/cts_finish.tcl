@@ -199,6 +199,14 @@ if {$::env(PKTZ_SCAN_INSERT)} {
   report_worst_slack -min
 }
 
+# Pick the port budgets' reference registers again on the finished tree
+# The constraints time each port against the register nearest its clock's
+# mean arrival, chosen when they are read. Chosen before the gate balance,
+# the leaf splits and the SRAM raises, run r14's core clock reference ended
+# 49 ps after the register that sign-off chose on the routed block, so the
+# repairs left 8 to 13 input ports short of hold by up to 23.5 ps.
+source $::env(PKTZ_FLOW_SDC)
+
 # Free the HB delay cells for hold repair
 # The platform bars every *xp* cell. With plain buffers alone, hold repair
 # added 12,000 of them and still left the SRAM data inputs 45 ps short.

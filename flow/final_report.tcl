@@ -6,6 +6,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Pick the port budgets' reference registers on the extracted wires
+# Sign-off chooses them on the routed block, and the written constraints
+# keep those of the clock tree stage.
+set ::clock_tree_built 1
+source $::env(PKTZ_FLOW_SDC)
+
 # Report the worst paths of each corner
 foreach corner $::env(CORNERS) {
   set report $::env(REPORTS_DIR)/6_final_$corner.rpt
