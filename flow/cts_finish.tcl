@@ -126,7 +126,8 @@ pktz_clock_summary
 # Sign-off holds every register clock pin to a 60 ps edge at the typical
 # corner. Run r08 had leaves of the gated bank registers up to 54 um across,
 # whose far sinks saw 191 ps.
-pktz_split_clock_leaves $::env(PKTZ_CLOCK_LEAF_SLEW) [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPAN)] clkbuf_leaf_split
+pktz_split_clock_leaves $::env(PKTZ_CLOCK_LEAF_SLEW) [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPAN)] \
+  [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPREAD)] clkbuf_leaf_split
 global_connect
 estimate_parasitics -placement
 pktz_clock_summary
@@ -190,10 +191,21 @@ for {set pass 0} {$pass <= $::env(PKTZ_SRAM_CLOCK_PASSES)} {incr pass} {
 
 # Order the scan chains along the clock tree
 # Neighbours in a chain then share a leaf or its parent, and their scan
-# links need no hold buffer (see scan_reorder.tcl).
-pktz_scan_reorder $block
-estimate_parasitics -placement
-report_worst_slack -min
+# links need no hold buffer (see scan_reorder.tcl). A netlist that brings
+# its chains keeps their order, which is part of the frozen netlist.
+if {$::env(PKTZ_SCAN_INSERT)} {
+  pktz_scan_reorder $block
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
+
+# Pick the port budgets' reference registers again on the finished tree
+# The constraints time each port against the register nearest its clock's
+# mean arrival, chosen when they are read. Chosen before the gate balance,
+# the leaf splits and the SRAM raises, run r14's core clock reference ended
+# 49 ps after the register that sign-off chose on the routed block, so the
+# repairs left 8 to 13 input ports short of hold by up to 23.5 ps.
+source $::env(PKTZ_FLOW_SDC)
 
 # Free the HB delay cells for hold repair
 # The platform bars every *xp* cell. With plain buffers alone, hold repair
