@@ -272,3 +272,46 @@ proc pktz_split_clock_leaves {limit span spread prefix} {
   }
   puts "Clock tree: [dict size $worst] leaves over $limit ps or spread wide, $index driver copies"
 }
+
+# Move each leaf driver to the middle of its registers
+# Buffers that the tree builder or the leaf split left far from a small
+# group of registers give a long leaf wire, which the router lengthens in
+# congestion. In run r14 five such leaves of 3 to 6 registers within 23 um
+# had their drivers 47 to 69 um away and reached 70 to 194 ps at TT. On
+# run r14's clock tree database the step moves 136 drivers, and the mean
+# arrival at the gated registers changes by 1 ps.
+proc pktz_move_leaf_drivers {distance} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]] || [$source getPlacementStatus] ne "PLACED"} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {![pktz_is_flop [$sink getMaster]]} {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { set leaf 0 }
+        }
+        continue
+      }
+      lassign [pktz_pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || ![llength $xs]} continue
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [pktz_pin_center $driver] dx dy
+    if {abs($cx - $dx) + abs($cy - $dy) <= $distance} continue
+    $source setLocation [expr {$cx - [[$source getMaster] getWidth] / 2}] [expr {$cy - [[$source getMaster] getHeight] / 2}]
+    incr moved
+  }
+  puts "Clock tree: $moved leaf drivers moved to their registers"
+}

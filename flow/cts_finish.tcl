@@ -135,6 +135,11 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Bring the leaf drivers to their registers
+pktz_move_leaf_drivers [pktz_dbu $::env(PKTZ_CLOCK_LEAF_REACH)]
+estimate_parasitics -placement
+pktz_clock_summary
+
 # Clock each SRAM no later than its input registers
 # Run r11 missed hold at the fast corner on 14 write data inputs of bank 12,
 # whose macro was clocked after the registers that feed it. The macro's
