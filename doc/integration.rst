@@ -31,6 +31,49 @@ alone. There is no fabric reset port.
 ``ring_node_id`` is a strap. Tie it to a different value on each instance,
 and never to a value that another node on the same ring uses.
 
+Boundary figures
+----------------
+
+The figures in this section come from run r14 (commit 70a09e3), which is
+routed clean but **not signed off**: sign-off found hold misses on input
+ports, one slow data net and slow clock edges on 33 registers. Take them as
+the current estimate until a signed-off run replaces them.
+
+Port budgets count from each clock's mean arrival at the block's registers.
+The neighbor must meet the budgets below at its side of each port.
+
+==============================  ==========  =============  =============
+Ports                           Clock       Input delay    Output delay
+                                            (max / min)    (max / min)
+==============================  ==========  =============  =============
+``s_raster_*``                  core_clk    400 / 0 ps     400 / 0 ps
+``m_packet_*``                  core_clk    330 / 0 ps     330 / 0 ps
+``fbus_n_*``, ``fbus_s_*``      fab_clk     550 / 0 ps     550 / 0 ps
+``ring_*``                      ring_clk    4,000 / 0 ps   4,000 / 0 ps
+``core_rst_n``, ``ring_rst_n``  own clock   0 ps           none
+==============================  ==========  =============  =============
+
+The mean clock arrival at the registers, from the clock port, and the
+spread of the port registers around it:
+
+==========  =========  =========  =========  ==========================
+Clock       SS         TT         FF         Port registers off the mean
+==========  =========  =========  =========  ==========================
+core_clk    406.2 ps   308.3 ps   253.6 ps   39.6 ps at SS (limit 47.05)
+fab_clk     192.3 ps   150.7 ps   127.4 ps   6.0 ps at SS
+ring_clk    91.7 ps    68.8 ps    55.9 ps    2.7 ps at SS
+==========  =========  =========  =========  ==========================
+
+The through-bus is registered twice on ``fab_clk`` inside the block, so
+``fbus_s_`` follows ``fbus_n_`` by two ``fab_clk`` cycles with no logic
+between.
+
+The block draws 124.4 mW at TT on the sign-off workload (the testbench's
+``workload`` run), 96.2 mW of it in the SRAMs' typical view, so the figure is an
+estimate. Its static drop is 1.10% on VDD and 1.01% on VSS with ideal
+supplies at its M9 pins. The block is held to 3% a rail on its own, so
+the drop of the parent's grid and bumps must fit outside that figure.
+
 Video DMA
 ---------
 
