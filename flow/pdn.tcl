@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails, M5 and M6 straps, M8 and M9 straps as block pins
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
