@@ -82,6 +82,24 @@ def under(path, folders):
     return any(path == folder or path.startswith(folder.rstrip("/") + "/") for folder in folders)
 
 
+# Files of the checkout that a recipe or a sign-off configuration names
+# The views stage reads the sign-off configuration and each mode's SDC, which
+# its recipe and the configurations' includes and lists name as words. Build
+# outputs are left out, since the stage before stands for them, and so are
+# the flow settings, which are digested by value.
+def checkout_files(text):
+    found = []
+    for word in re.findall(r"[^\s'\"=;,\[\]()]+", text):
+        path = os.path.abspath(word if os.path.isabs(word) else os.path.join(ROOT, word))
+        if not path.startswith(ROOT + "/") or under(path, [os.path.join(ROOT, "build")]):
+            continue
+        if path.endswith(".mk"):
+            continue
+        if os.path.isfile(path) and os.path.realpath(path).startswith(ROOT + "/"):
+            found.append(path)
+    return found
+
+
 def read_config(path):
     names = []
     text = open(path).read()
@@ -292,6 +310,7 @@ def main():
         if name in recipes:
             inputs[f"do-{name} recipe"] = text_digest(normal(recipes[name]))
             files += re.findall(r"\bRUN_SCRIPT=(\S+)", recipes[name])
+            files += checkout_files(recipes[name])
             known |= set(re.findall(r"\b([A-Za-z_]\w*)=", recipes[name]))
         while pending or files:
             if pending:
@@ -314,6 +333,9 @@ def main():
             if not os.path.isfile(path):
                 fail(f"{relative(path)} is sourced but does not exist")
             inputs[relative(path)] = file_digest(path)
+            if path.startswith(ROOT + "/") and path.endswith(".toml"):
+                files += checkout_files(open(path).read())
+                continue
             if not path.startswith(ROOT + "/") or not path.endswith((".tcl", ".sdc")):
                 continue
             sources, reads = read_tcl(path, values)
