@@ -34,12 +34,12 @@ place: floorplan
 	$(STAGE) place $(FLOW_MAKE)
 
 check-floorplan: place
-	PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb \
+	$(CHECK_SETTINGS) PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_floorplan.log scripts/check_floorplan.tcl
 
 # Turn one macro the wrong way in memory, then expect the check to fail.
 check-floorplan-bad: place
-	@if PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb PKTZ_FAULT=turn-macro \
+	@if $(CHECK_SETTINGS) PKTZ_ODB=$(FLOW_RESULTS)/3_place.odb PKTZ_FAULT=turn-macro \
 	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; \
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
@@ -140,13 +140,17 @@ handoff-check-bad: handoff-kit
 # Outline, pin, scan, threshold and size checks of the routed block
 .PHONY: check-final check-final-bad signoff
 
+# The outline's settings, and the synthesis report of its starting netlist
+CHECK_SETTINGS = PKTZ_CONFIG=$(FLOW_CONFIG) PKTZ_SYNTH_STAT=$(SYNTH_STAT)
+SYNTH_STAT    ?= $(FLOW_WORK)/reports/asap7/pktz/base/synth_stat.txt
+
 check-final: finish
-	PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb \
+	$(CHECK_SETTINGS) PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_final.log scripts/check_floorplan.tcl
 
 # Swap LVT cells to SLVT in memory, then expect the check to fail.
 check-final-bad: finish
-	@if PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_FAULT=slvt \
+	@if $(CHECK_SETTINGS) PKTZ_STAGE=final PKTZ_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_FAULT=slvt \
 	  openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/check_final_bad.log scripts/check_floorplan.tcl; \
 	then echo "check-final-bad: an SLVT share over the limit passed"; exit 1; \
 	else echo "check-final-bad: failed as expected"; fi
@@ -175,6 +179,15 @@ narrow-netlist: finish
 $(NARROW_STAGES): narrow-netlist
 	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/narrow.mk FLOW_WORK=$(NARROW_WORK) \
 	  REVISION=pktz_narrow $(@:narrow-%=%)
+
+# The floorplan and final checks of the narrow block
+# It starts from the first outline's netlist, so its starting utilization is
+# that netlist's synthesized area in the narrow core.
+NARROW_CHECKS = $(addprefix narrow-,check-floorplan check-floorplan-bad check-final check-final-bad)
+.PHONY: $(NARROW_CHECKS)
+$(NARROW_CHECKS): narrow-netlist
+	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/narrow.mk FLOW_WORK=$(NARROW_WORK) \
+	  REVISION=pktz_narrow SYNTH_STAT=$(FLOW_WORK)/reports/asap7/pktz/base/synth_stat.txt $(@:narrow-%=%)
 
 # Compare the outline, pins and macros of the two routed blocks
 CHECK_NARROW = PKTZ_FIRST_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_NARROW_ODB=$(NARROW_RESULTS)/6_final.odb \

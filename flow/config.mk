@@ -38,6 +38,7 @@ export DIE_AREA          = 0 0 314.93 175.935
 export CORE_AREA         = 1.08 1.08 313.848 174.69
 export OUTLINE_WIDTH     = 314.93
 export OUTLINE_HEIGHT    = 175.935
+export OUTLINE_ASPECT    = 1.8
 export START_UTILIZATION_MAX = 45
 export EAST_STRIP_PCT    = 6
 export POST_FLOORPLAN_TCL   = $(PKTZ_FLOW)/floorplan.tcl

@@ -13,6 +13,10 @@ export SYNTH_NETLIST_FILES = $(PKTZ_ROOT)/build/narrow/netlist/pktz.v
 export DIE_AREA      = 0 0 296.03 175.935
 export CORE_AREA     = 1.08 1.08 294.948 174.69
 export OUTLINE_WIDTH = 296.03
+# The first outline's 1.8 to 1 less the strip: 1.692 to 1
+export OUTLINE_ASPECT = 1.692
+# No strip is kept clear in this outline: it is the strip's width narrower.
+export EAST_STRIP_PCT = 0
 
 # Scan: the chains come with the netlist, in their frozen order
 export PKTZ_SCAN_INSERT = 0

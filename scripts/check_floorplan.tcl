@@ -4,14 +4,23 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow util.tcl]
 
 # Read the flow settings
-set settings [dict create]
-set config [open [file join $root flow config.mk]]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# PKTZ_CONFIG names the outline's settings (flow/config.mk by default); a
+# file that includes another reads it first, and its own lines override.
+proc read_settings {path settings} {
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+      set settings [read_settings [file join [file dirname $path] $included] $settings]
+    } elseif {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set config_path [expr {[info exists ::env(PKTZ_CONFIG)] ? $::env(PKTZ_CONFIG) : [file join $root flow config.mk]}]
+set settings [read_settings $config_path [dict create]]
+puts "Settings: $config_path"
 
 # Load the placed design
 set database $::env(PKTZ_ODB)
@@ -56,7 +65,8 @@ report_check "routing layers" [expr {$max_layer eq "M7" && $min_layer in {M1 M2}
 set die_width [pktz_um [$die dx]]
 set die_height [pktz_um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-report_check "aspect ratio" [expr {abs($aspect - 1.8) <= 0.036}] [format "%.1f x %.1f um, %.3f to 1" $die_width $die_height $aspect]
+set aspect_set [dict get $settings OUTLINE_ASPECT]
+report_check "aspect ratio" [expr {abs($aspect - $aspect_set) <= 0.02 * $aspect_set}] [format "%.1f x %.1f um, %.3f to 1 (set %s)" $die_width $die_height $aspect $aspect_set]
 
 # Outline at the set coordinates
 report_check "outline" [expr {abs($die_width - [dict get $settings OUTLINE_WIDTH]) < 0.0005 && abs($die_height - [dict get $settings OUTLINE_HEIGHT]) < 0.0005 && [$die xMin] == 0 && [$die yMin] == 0}] [format "%.3f x %.3f um (set %s x %s)" $die_width $die_height [dict get $settings OUTLINE_WIDTH] [dict get $settings OUTLINE_HEIGHT]]
@@ -64,7 +74,12 @@ report_check "outline" [expr {abs($die_width - [dict get $settings OUTLINE_WIDTH
 # Starting utilization from the synthesized area
 set core_area [expr {[pktz_um [$core dx]] * [pktz_um [$core dy]]}]
 set start_limit [dict get $settings START_UTILIZATION_MAX]
-set stat [string map {/results/ /reports/} [file dirname $database]]/synth_stat.txt
+# PKTZ_SYNTH_STAT names the report of an outline that starts from a netlist.
+if {[info exists ::env(PKTZ_SYNTH_STAT)]} {
+  set stat $::env(PKTZ_SYNTH_STAT)
+} else {
+  set stat [string map {/results/ /reports/} [file dirname $database]]/synth_stat.txt
+}
 if {[file exists $stat] && [regexp {Chip area for module '\\pktz': ([0-9.]+)} [exec cat $stat] -> synth_area]} {
   set start [expr {100.0 * $synth_area / $core_area}]
   report_check "starting utilization" [expr {$start <= $start_limit}] [format "%.1f%% of %.0f um2 (at most %s%%)" $start $core_area $start_limit]
@@ -154,7 +169,11 @@ foreach bterm [$block getBTerms] {
     if {[$box xMax] > $strip_x && ([$box yMax] >= [$die yMax] || [$box yMin] <= [$die yMin])} { lappend intruders [$bterm getName] }
   }
 }
-report_check "east strip" [expr {![llength $intruders]}] [format "x > %.2f um: %s" [pktz_um $strip_x] [expr {[llength $intruders] ? [lrange $intruders 0 5] : "clear"}]]
+if {[dict get $settings EAST_STRIP_PCT] > 0} {
+  report_check "east strip" [expr {![llength $intruders]}] [format "x > %.2f um: %s" [pktz_um $strip_x] [expr {[llength $intruders] ? [lrange $intruders 0 5] : "clear"}]]
+} else {
+  puts "east strip                   none in this outline"
+}
 
 # Pin sides and layers
 set sides {
