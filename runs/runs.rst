@@ -18,6 +18,7 @@ r11    e7bea5a   signoff  +33.1 ps    0           -5.8 ps     0         3,956   
 r12    4a93486   eco      +33.1 ps    0           +10.1 ps    n/a       not run   85,630      ECO, stopped
 r13    05215af   finish   +39.3 ps    0           -16.3 ps    0         0         88,082      route to zero
 r14    70a09e3   signoff  +44.9 ps    0           -23.5 ps    0         0         87,730      spaced rail vias
+r16    474103f   signoff  +53.4 ps    0           -20.5 ps    0         0         88,072      tree edits
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -25,7 +26,7 @@ at either corner after it (r05 and r07 load both corners together at global
 route; r08 is sign-off's, one corner at a time, with extracted parasitics).
 Run r13's slack is the flow's final report on the extracted block, under
 the flow constraints (its hold at FF). Run r14's is sign-off's (its worst
-hold is at SS). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+hold is at SS), and so is run r16's (its worst hold is at FF). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
