@@ -182,7 +182,12 @@ What failed or went unchecked
 - Hold at FF, -20.5 ps on 26 endpoints, above.
 - The repair stage on the routed block stayed off, so nothing repaired the
   routed hold misses; its runaway in run r14 is not explained yet.
-- The hand-off views were written at full size for the first time; their
-  read-back ran after sign-off (its result is in the README).
+- The hand-off views were written at full size for the first time (20
+  minutes) and read back after sign-off in 6 minutes: 13 read-backs passed,
+  and the slack from the views equals sign-off's in func at every corner
+  and for setup in shift. Hold in shift reads 28.8, 16.5 and 4.9 ps at SS,
+  TT and FF from the hand-off constraints, against sign-off's 11.6, 2.2 and
+  -20.5 ps (equal to its func figures). The read-back prints the two side
+  by side and does not judge them; the cause is not found yet.
 - The clock tree trial was judged on the global route estimate only, which
   this run shows to be late by 23 to 48 ps on clocks.
