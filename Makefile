@@ -22,7 +22,13 @@ VIEWS          = $(CURDIR)/build/handoff/$(REVISION)
 # Each stage runs again only when its inputs change
 STAGE = python3 scripts/stages.py --views $(VIEWS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad stages-dry
+
+# Say which stages would run, without running any
+# A stage after one that would run runs too, whatever it says here.
+stages-dry:
+	@for stage in synth floorplan place cts grt route eco finish views; do \
+	  $(STAGE) --dry $$stage $(FLOW_MAKE) || exit 1; done
 
 synth:
 	$(STAGE) synth $(FLOW_MAKE)

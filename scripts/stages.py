@@ -232,6 +232,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--adopt", action="store_true",
                         help="record the current inputs of a stage built before manifests, without running it")
+    parser.add_argument("--dry", action="store_true",
+                        help="say whether the stage would run, and why, without running or clearing anything")
     parser.add_argument("stage", choices=NAMES)
     parser.add_argument("make", nargs=argparse.REMAINDER, help="flow make command")
     args = parser.parse_args()
@@ -386,6 +388,13 @@ def main():
                 reasons.append(f"{key} changed")
         if not outputs or not all(os.path.exists(os.path.join(ROOT, path)) for path in outputs):
             reasons.append("outputs missing")
+
+    # Say what would happen, and stop
+    if args.dry:
+        for reason in reasons:
+            print(f"{label}: {reason}")
+        print(f"{label}: {'would run' if reasons else 'unchanged'}")
+        return
 
     # Take over a stage that was built before manifests
     # Only for outputs known to come from the current inputs: nothing is checked.
