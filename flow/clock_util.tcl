@@ -154,13 +154,8 @@ proc pktz_sink_groups {items span} {
 # so every group keeps the same depth of tree. A leaf whose sinks spread over
 # more than the given spread is split too, whatever its estimated slew: in
 # run r14 a gated leaf of 97 um met the slew limit on the placement estimate,
-# was routed through 288 um and reached 328 ps at SS. A clock net with a
-# register or clock gate farther than the given reach from its driver is split
-# too: in run r16 a bank's head clock gate sat 50 um from a leaf driver whose
-# other three sinks were beside it, and the global route's estimate gave its
-# clock pin 90 ps at TT, while the placement estimate had kept it under the
-# slew limit.
-proc pktz_split_clock_leaves {limit span spread reach prefix} {
+# was routed through 288 um and reached 328 ps at SS.
+proc pktz_split_clock_leaves {limit span spread prefix} {
   set block [ord::get_db_block]
   set worst [dict create]
   foreach inst [$block getInsts] {
@@ -190,15 +185,9 @@ proc pktz_split_clock_leaves {limit span spread reach prefix} {
     set ys {}
     set flops 0
     set tree 0
-    set far 0
-    lassign [pktz_pin_center $driver] dx dy
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set sink [$iterm getInst]
-      if {[pktz_is_flop [$sink getMaster]] || [string match ICG* [[$sink getMaster] getName]]} {
-        lassign [pktz_pin_center $iterm] x y
-        if {abs($x - $dx) + abs($y - $dy) > $reach} { set far 1 }
-      }
       if {[pktz_is_flop [$sink getMaster]]} {
         incr flops
       } else {
@@ -209,10 +198,6 @@ proc pktz_split_clock_leaves {limit span spread reach prefix} {
       lassign [pktz_pin_center $iterm] x y
       lappend xs $x
       lappend ys $y
-    }
-    if {$far && [llength $xs] >= 2} {
-      dict set worst [$net getName] 0.0
-      continue
     }
     if {$tree || !$flops || [llength $xs] < 2} continue
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
@@ -285,7 +270,7 @@ proc pktz_split_clock_leaves {limit span spread reach prefix} {
     puts [format "Clock tree: leaf %s at %.1f ps, %d sinks in %d groups" \
       $name $slew [llength $items] [llength $groups]]
   }
-  puts "Clock tree: [dict size $worst] leaves over $limit ps, spread wide or with a far sink, $index driver copies"
+  puts "Clock tree: [dict size $worst] leaves over $limit ps or spread wide, $index driver copies"
 }
 
 # Move each leaf driver to the middle of its registers

@@ -127,7 +127,7 @@ pktz_clock_summary
 # corner. Run r08 had leaves of the gated bank registers up to 54 um across,
 # whose far sinks saw 191 ps.
 pktz_split_clock_leaves $::env(PKTZ_CLOCK_LEAF_SLEW) [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPAN)] \
-  [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPREAD)] [pktz_dbu $::env(PKTZ_CLOCK_LEAF_FAR)] clkbuf_leaf_split
+  [pktz_dbu $::env(PKTZ_CLOCK_LEAF_SPREAD)] clkbuf_leaf_split
 global_connect
 estimate_parasitics -placement
 pktz_clock_summary
