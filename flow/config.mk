@@ -136,13 +136,21 @@ export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # and up to five rounds of antenna repair with a route after each.
 
 # Repair after routing
-# The router's first pass visits every tile of the block however few nets
-# changed, so an ECO route costs about as much memory as the route stage
-# (run r12). In run r14 the repair added 360 cells, and the router's first
-# pass over the 720 changed nets counted 1,711,679 markers at 30%, after none
-# at 20%, and held 37.8 GB when it was stopped. The stage is off until that
-# is understood; off, it passes the filled block on.
-export PKTZ_ECO               = 0
+# Repair on the extracted routed block, then a route of the changed nets
+# alone, with every other net held as fixed special wiring (flow/eco.tcl).
+# On run r16's block a plain incremental route of the 320 changed nets held
+# 30.7 GB a fifth of the way through its first pass and was stopped; held,
+# the first pass took 2.8 minutes at 13 GB. A held net in a marker is
+# routed again in the next round; every round but the last stops after
+# PKTZ_ECO_ROUND_PASSES passes.
+export PKTZ_ECO               = 1
+export PKTZ_ECO_ROUTE_ROUNDS  = 3
+export PKTZ_ECO_ROUND_PASSES  = 8
+# In run r17 (cells only, held nets named in markers cleared) three M2
+# shorts between new nets and held wires moved from net to net over two
+# rounds. Held nets with M1 to M3 wiring within this many um of a new or
+# changed cell, or of a marker, are routed again with the changed nets.
+export PKTZ_ECO_RELEASE_MARGIN = 0.5
 export PKTZ_ECO_SLEW_MARGIN   = 5
 
 # Final report

@@ -134,6 +134,17 @@ foreach inst [$block getInsts] {
 set removed [expr { [array size cell_before] - $kept }]
 puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed"
 
+# Areas where held wiring would block the router
+# A new or changed cell sits where the route stage saw filler, so its pins
+# can lie under other nets' M1 to M3 wires; a marker of an earlier round
+# marks such a place too. Nets with wiring there on those layers are routed
+# again with the changed ones instead of being held.
+set release_boxes {}
+foreach name [array names changed] {
+  set box [[$block findInst $name] getBBox]
+  lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # Remove the wires of every net whose pins changed or moved
 set reroute {}
 foreach net [$block getNets] {
@@ -171,42 +182,263 @@ foreach net $reroute {
 }
 puts "ECO: $unguided of the changed nets have no route guide"
 eco_progress "routed globally"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
-# Route in detail, clearing the nets of pins without access
-# On a routed block the router can stop with DRT-1231 on a pin whose net the
-# repair did not touch. That net loses its wire too, and the router runs again.
+# Digest of a net's wiring: its entries' count, and a weighted sum of their
+# codes and values
+proc eco_wire_digest { wire } {
+  set count [$wire length]
+  set sum 0
+  for {set i 0} {$i < $count} {incr i} {
+    set sum [expr { ($sum * 31 + [$wire getOpcode $i] * 7 + [$wire getData $i]) % 2305843009213693951 }]
+  }
+  return "$count:$sum"
+}
+
+# Hold every other routed net as special wiring
+# The router skips special nets and reads their wiring as fixed shapes, so
+# only the changed nets are routed and no other wire can move. Each held net
+# gets its routed shapes as special wires, and its own wiring is detached
+# while the router runs, since the router's write-back destroys the wiring of
+# every net (seen on run r16's block). On that block a plain incremental
+# route held 30.7 GB a fifth of the way through its first pass (8 threads),
+# on its way past this machine's memory; run r14's had counted 1.7 million
+# markers at 30%. The access points of the last route are dropped too: the
+# router's write-back crashed on them (signal 11 in dbITerm::setAccessPoint)
+# with nets held, and it finds them again for the nets that it routes.
+proc eco_hold_nets { } {
+  global block reroute held release_boxes
+  set rerouted {}
+  foreach net $reroute {
+    dict set rerouted [$net getName] 1
+  }
+
+  # Index the release areas by 2 um tiles, widened by the margin
+  set margin [$block micronsToDbu $::env(PKTZ_ECO_RELEASE_MARGIN)]
+  set tile [$block micronsToDbu 2]
+  set tiles {}
+  foreach box $release_boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr { $x1 - $margin }]
+    set y1 [expr { $y1 - $margin }]
+    set x2 [expr { $x2 + $margin }]
+    set y2 [expr { $y2 + $margin }]
+    for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile} {incr i} {
+      for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile} {incr j} {
+        dict lappend tiles $i,$j [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set low {}
+  foreach layer {M1 M2 M3 V1 V2} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if { $tech_layer ne "NULL" } {
+      dict set low $tech_layer 1
+    }
+  }
+
+  set held {}
+  set released 0
+  set boxes 0
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+         || [dict exists $rerouted [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set shapes {}
+    set blocking 0
+    $itr begin $wire
+    while { [$itr getNextPath $path] } {
+      while { [$itr getNextShape $pshape] } {
+        set shape [$pshape cget -shape]
+        if { [$shape isVia] } {
+          set point [$pshape cget -point]
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via $via [$point getX] [$point getY]]
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        if { !$blocking && [dict size $tiles] > 0 && [dict exists $low $layer] } {
+          set x1 [$shape xMin]
+          set y1 [$shape yMin]
+          set x2 [$shape xMax]
+          set y2 [$shape yMax]
+          for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
+            for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
+              if { [dict exists $tiles $i,$j] } {
+                foreach area [dict get $tiles $i,$j] {
+                  lassign $area bx1 by1 bx2 by2
+                  if { $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+                    set blocking 1
+                    break
+                  }
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $blocking } {
+      odb::dbWire_destroy $wire
+      lappend reroute $net
+      incr released
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if { [lindex $item 0] eq "via" } {
+        lassign $item kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $item kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+      incr boxes
+    }
+    lappend held [list $net $wire [eco_wire_digest $wire]]
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+  }
+  set points 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  puts "ECO: $released nets with M1 to M3 wiring at a changed cell or marker routed again"
+  puts "ECO: [llength $held] routed nets held as $boxes special shapes, $points access points dropped"
+}
+
+# Give the held nets back their own wiring alone, unchanged
+# A held net can come back with wiring of the router's too (one net in round
+# 2 of run r17, whose held nets had lost their guides in round 1): the
+# router's part goes and the held wiring alone comes back.
+proc eco_release_nets { } {
+  global held
+  set changed 0
+  set extra 0
+  foreach item $held {
+    lassign $item net wire digest
+    $net destroySWires
+    $net clearSpecial
+    if { [$net getWire] ne "NULL" } {
+      incr extra
+      puts "ECO: held net [$net getName] got wiring from the router, which is dropped"
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    if { [eco_wire_digest $wire] ne $digest } {
+      incr changed
+      puts "ECO: held net [$net getName] changed its wiring"
+    }
+  }
+  if { $changed > 0 } {
+    error "ECO: $changed held nets changed in the router"
+  }
+  puts "ECO: [llength $held] held nets released with their wiring unchanged,\
+    $extra with the router's wiring dropped"
+  set held {}
+}
+
+# Name the nets in the router's markers
+proc eco_marker_nets { report } {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+# Add the router's marker areas to the release areas
+proc eco_marker_boxes { report } {
+  global block release_boxes
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2] } {
+      lappend release_boxes [lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]
+    }
+  }
+  close $file
+}
+
+# Route in detail, clearing held nets that the router cannot work round
+# A pin without access (DRT-1231) or a marker against a held net's wire is
+# cleared by routing that net again too: its wire goes, and the router runs
+# again with it among the changed nets, as do the held nets with M1 to M3
+# wiring within PKTZ_ECO_RELEASE_MARGIN of a marker. Every round but the
+# last stops after PKTZ_ECO_ROUND_PASSES passes.
 proc eco_route { } {
   global arguments block reroute
-  for {set attempt 1} {1} {incr attempt} {
-    puts "ECO: detailed route, attempt $attempt, [ord::thread_count] threads"
-    if { ![catch { tee -variable route_log [list log_cmd detailed_route {*}$arguments] } message] } {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if { $iterm eq "NULL" } {
-        error "ECO: the router names pin $pin, which the block does not have"
+  set rounds $::env(PKTZ_ECO_ROUTE_ROUNDS)
+  for {set round 1} {1} {incr round} {
+    set passes [expr { $round < $rounds ? [list -droute_end_iter $::env(PKTZ_ECO_ROUND_PASSES)] : {} }]
+    puts "ECO: detailed route, round $round of at most $rounds, [ord::thread_count] threads"
+    eco_hold_nets
+    set failed [catch { tee -variable route_log [list log_cmd detailed_route {*}$arguments {*}$passes] } message]
+    eco_release_nets
+    if { $failed } {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+        error $message
       }
-      set net [$iterm getNet]
-      if { [$net getWire] ne "NULL" } {
+      set names {}
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if { $iterm eq "NULL" } {
+          error "ECO: the router names pin $pin, which the block does not have"
+        }
+        puts "ECO: no access to $pin"
+        lappend names [[$iterm getNet] getName]
+      }
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      puts "ECO: round $round left $violations router violations"
+      if { $violations == 0 } {
+        return
+      }
+      set names [eco_marker_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+      eco_marker_boxes $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    }
+    set cleared 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" && $net ni $reroute } {
         odb::dbWire_destroy [$net getWire]
         lappend reroute $net
+        incr cleared
+        puts "ECO: $name cleared, to route again"
       }
-      puts "ECO: no access to $pin, [$net getName] cleared"
+    }
+    if { $failed && ($cleared == 0 || $round >= $rounds) } {
+      error $message
+    }
+    if { $round >= $rounds } {
+      return
     }
   }
 }
 
 # Route the changed nets in detail, as the route stage does
-# Nets that keep their wires stay as they are in the router's first three
-# passes, and later passes rip up only around markers. Pass 0 still works
-# through every tile of the block, so it costs about what the route stage's
-# does: on run r11's database it held 19 GB a tenth of the way through and
-# 31 GB short of a fifth (run r12).
+# The power grid's vias are not repaired here: the held nets are special too.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log]
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -215,7 +447,6 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend arguments -verbose 1
 
