@@ -76,6 +76,7 @@ ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
 ECO_THREADS = 8
 
 do-eco:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ECO_THREADS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
 

@@ -48,17 +48,16 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
-# Extract the routed wires into each corner
-# Nets that the repair changes fall back to placement estimates.
+# Read the routed wires' extraction into each corner
+# flow/eco_extract.tcl wrote it in a session of its own, so this block's
+# wiring stays as the router wrote it. Nets that the repair changes fall
+# back to placement estimates.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-eco_progress "extracted the routed block"
+eco_progress "read the routed block's extraction"
 eco_report "before repair"
 
 # Take out the fillers
