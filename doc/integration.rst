@@ -34,10 +34,11 @@ and never to a value that another node on the same ring uses.
 Boundary figures
 ----------------
 
-The figures in this section come from run r16 (commit 474103f), which is
-routed clean but **not signed off**: sign-off found hold misses at the
-fast corner on 26 internal register inputs (-20.5 ps), and nothing at the
-block's boundary. Take them as the current estimate until a signed-off run
+The figures in this section come from run r18 (commit e1c2adf), which is
+**not signed off**: its timing, clocks, drop and LVS pass at every corner,
+and sign-off found spacing markers between wires that the repair after
+routing laid and the wires beside them, inside the block and not at its
+boundary. Take them as the current estimate until a signed-off run
 replaces them.
 
 Port budgets count from each clock's mean arrival at the block's registers.
@@ -60,8 +61,8 @@ spread of the port registers around it:
 ==========  =========  =========  =========  ==========================
 Clock       SS         TT         FF         Port registers off the mean
 ==========  =========  =========  =========  ==========================
-core_clk    404.3 ps   306.9 ps   252.4 ps   39.3 ps at SS (limit 47.05)
-fab_clk     192.3 ps   150.6 ps   127.4 ps   6.7 ps at SS
+core_clk    405.9 ps   308.3 ps   253.6 ps   39.6 ps at SS (limit 47.05)
+fab_clk     193.4 ps   151.4 ps   128.1 ps   6.6 ps at SS
 ring_clk    91.4 ps    68.5 ps    55.4 ps    4.4 ps at SS
 ==========  =========  =========  =========  ==========================
 
@@ -69,7 +70,7 @@ The through-bus is registered twice on ``fab_clk`` inside the block, so
 ``fbus_s_`` follows ``fbus_n_`` by two ``fab_clk`` cycles with no logic
 between.
 
-The block draws 124.3 mW at TT on the sign-off workload (the testbench's
+The block draws 124.4 mW at TT on the sign-off workload (the testbench's
 ``workload`` run), 96.2 mW of it in the SRAMs' typical view, so the figure is an
 estimate. Its static drop is 1.11% on VDD and 1.01% on VSS with ideal
 supplies at its M9 pins. The block is held to 3% a rail on its own, so
