@@ -178,6 +178,11 @@ its own new wires to the corner, end-of-line and some plain spacing rules
 against special wiring, which sign-off's routing check applies between any
 two nets.
 
+signoff/pending lists the 17 failing items with these figures; a run of
+``signoff run signoff/pktz.toml --only routing,drc`` on r18's block after
+the rows were added gave OPEN on both checks, with no failing item left
+outside a row.
+
 Next step, not yet run: route again with the held nets that lie within a
 rule's reach of a re-routed net (about 1 um) released as ordinary nets that
 keep their wiring, so that the router's first passes leave them, as it does
