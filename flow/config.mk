@@ -151,6 +151,12 @@ export PKTZ_ECO_ROUND_PASSES  = 8
 # rounds. Held nets with M1 to M3 wiring within this many um of a new or
 # changed cell, or of a marker, are routed again with the changed nets.
 export PKTZ_ECO_RELEASE_MARGIN = 0.5
+# After the router, its checker runs on the released block (the router's own
+# count missed 563 markers against held nets in run r18); a marker on a net
+# routed here sends both nets to another round, at most this many checks.
+# The checker runs in vertical strips of this many um to bound its memory.
+export PKTZ_ECO_CHECK_ROUNDS  = 4
+export PKTZ_ECO_CHECK_STRIP   = 55
 export PKTZ_ECO_SLEW_MARGIN   = 5
 
 # Final report

@@ -205,6 +205,43 @@ proc eco_wire_digest { wire } {
 # markers at 30%. The access points of the last route are dropped too: the
 # router's write-back crashed on them (signal 11 in dbITerm::setAccessPoint)
 # with nets held, and it finds them again for the nets that it routes.
+# A net's patches: the router's RECT entries, which dbWirePathItr leaves out
+# Run r18's block had 167,743 of them, each written as a path of its own
+# (PATH with the layer's id, X, Y, then RECT with four offsets from that
+# point); 189 of its 563 sign-off routing markers touched a patch of a held
+# net, which the router had not seen while the net was held. Another form
+# stops the stage.
+proc eco_wire_patches { wire } {
+  global layer_by_id
+  set patches {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if { ([$wire getOpcode $i] & 31) != 14 } {
+      continue
+    }
+    if { $i < 3 || $i + 3 >= $count
+         || ([$wire getOpcode [expr { $i - 3 }]] & 31) != 0
+         || ([$wire getOpcode [expr { $i - 2 }]] & 31) != 4
+         || ([$wire getOpcode [expr { $i - 1 }]] & 31) != 5 } {
+      error "ECO: a patch of net [[$wire getNet] getName] at entry $i is not\
+        written as PATH, X, Y, RECT"
+    }
+    set id [$wire getData [expr { $i - 3 }]]
+    if { ![info exists layer_by_id($id)] } {
+      error "ECO: a patch of net [[$wire getNet] getName] names layer id $id"
+    }
+    set x [$wire getData [expr { $i - 2 }]]
+    set y [$wire getData [expr { $i - 1 }]]
+    lappend patches [list $layer_by_id($id) \
+      [expr { $x + [$wire getData $i] }] [expr { $y + [$wire getData [expr { $i + 1 }]] }] \
+      [expr { $x + [$wire getData [expr { $i + 2 }]] }] [expr { $y + [$wire getData [expr { $i + 3 }]] }]]
+  }
+  return $patches
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set layer_by_id([$layer getId]) $layer
+}
+
 proc eco_hold_nets { } {
   global block reroute held release_boxes
   set rerouted {}
@@ -239,6 +276,7 @@ proc eco_hold_nets { } {
   set held {}
   set released 0
   set boxes 0
+  set patches 0
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
@@ -252,7 +290,7 @@ proc eco_hold_nets { } {
       continue
     }
     set shapes {}
-    set blocking 0
+    set extents {}
     $itr begin $wire
     while { [$itr getNextPath $path] } {
       while { [$itr getNextShape $pshape] } {
@@ -269,24 +307,36 @@ proc eco_hold_nets { } {
           set layer [$shape getTechLayer]
           lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
-        if { !$blocking && [dict size $tiles] > 0 && [dict exists $low $layer] } {
-          set x1 [$shape xMin]
-          set y1 [$shape yMin]
-          set x2 [$shape xMax]
-          set y2 [$shape yMax]
-          for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
-            for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
-              if { [dict exists $tiles $i,$j] } {
-                foreach area [dict get $tiles $i,$j] {
-                  lassign $area bx1 by1 bx2 by2
-                  if { $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
-                    set blocking 1
-                    break
-                  }
+        lappend extents [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach patch [eco_wire_patches $wire] {
+      lappend shapes [list box {*}$patch]
+      lappend extents $patch
+      incr patches
+    }
+    set blocking 0
+    if { [dict size $tiles] > 0 } {
+      foreach extent $extents {
+        lassign $extent layer x1 y1 x2 y2
+        if { ![dict exists $low $layer] } {
+          continue
+        }
+        for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
+          for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
+            if { [dict exists $tiles $i,$j] } {
+              foreach area [dict get $tiles $i,$j] {
+                lassign $area bx1 by1 bx2 by2
+                if { $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+                  set blocking 1
+                  break
                 }
               }
             }
           }
+        }
+        if { $blocking } {
+          break
         }
       }
     }
@@ -318,7 +368,8 @@ proc eco_hold_nets { } {
     incr points
   }
   puts "ECO: $released nets with M1 to M3 wiring at a changed cell or marker routed again"
-  puts "ECO: [llength $held] routed nets held as $boxes special shapes, $points access points dropped"
+  puts "ECO: [llength $held] routed nets held as $boxes special shapes ($patches of them\
+    the router's patches), $points access points dropped"
 }
 
 # Give the held nets back their own wiring alone, unchanged
@@ -379,6 +430,76 @@ proc eco_marker_boxes { report } {
   close $file
 }
 
+# Check the new wiring with the router's checker, all nets ordinary again
+# The router's own count ended at 0 in run r18, yet sign-off's routing check
+# found 563 corner, end-of-line and spacing markers, each between a net
+# routed again and a held one, 343 of them at a patch that the router had
+# put on the net it routed. The router's checker (drt::check_drc) is run
+# here on the released block, in vertical strips of PKTZ_ECO_CHECK_STRIP um
+# to bound its memory (the whole block at once held 26.4 GB); each marker
+# that names a net routed by this stage sends both of its nets, and the held
+# nets near it, to another round. The checker also reports false markers at
+# its tiles' edges, so a marker can come back at the same place: after
+# PKTZ_ECO_CHECK_ROUNDS rounds the markers left are reported and the stage
+# goes on; sign-off's routing check judges the result.
+proc eco_check { round } {
+  global block reroute release_boxes
+  set routed {}
+  foreach net $reroute {
+    dict set routed [$net getName] 1
+  }
+  set die [$block getDieArea]
+  set step [$block micronsToDbu $::env(PKTZ_ECO_CHECK_STRIP)]
+  set report $::env(REPORTS_DIR)/5_4_eco_check_$round.rpt
+  set all [open $report w]
+  set markers 0
+  set ours 0
+  set names {}
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    set x2 [expr { min($x + $step, [$die xMax]) }]
+    set strip $::env(REPORTS_DIR)/5_4_eco_check_strip.rpt
+    drt::check_drc -box [list $x [$die yMin] $x2 [$die yMax]] -output_file $strip \
+      -marker_name eco_check
+    set file [open $strip]
+    set lines [split [read $file] "\n"]
+    close $file
+    puts -nonewline $all [join $lines "\n"]
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+      if { ![string match "violation type:*" [lindex $lines $i]] } {
+        continue
+      }
+      incr markers
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} [lindex $lines [expr { $i + 1 }]]] {
+        string map {\\ {}} $name
+      }]
+      if { ![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+              [lindex $lines [expr { $i + 2 }]] -> bx1 by1 bx2 by2] } {
+        error "ECO: unread marker in the router's check: [lindex $lines [expr { $i + 2 }]]"
+      }
+      set mine 0
+      foreach name $nets {
+        if { [dict exists $routed $name] } {
+          set mine 1
+        }
+      }
+      if { $mine } {
+        incr ours
+        lappend names {*}$nets
+        lappend release_boxes [lmap value [list $bx1 $by1 $bx2 $by2] { $block micronsToDbu $value }]
+      }
+    }
+    set category [$block findMarkerCategory eco_check]
+    if { $category ne "NULL" } {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  close $all
+  file delete $::env(REPORTS_DIR)/5_4_eco_check_strip.rpt
+  puts "ECO: the router's check, round $round: $markers markers, $ours of them on nets routed here"
+  eco_progress "checked"
+  return [lsort -unique $names]
+}
+
 # Route in detail, clearing held nets that the router cannot work round
 # A pin without access (DRT-1231) or a marker against a held net's wire is
 # cleared by routing that net again too: its wire goes, and the router runs
@@ -386,6 +507,33 @@ proc eco_marker_boxes { report } {
 # wiring within PKTZ_ECO_RELEASE_MARGIN of a marker. Every round but the
 # last stops after PKTZ_ECO_ROUND_PASSES passes.
 proc eco_route { } {
+  global block reroute
+  for {set check 1} {1} {incr check} {
+    eco_route_rounds
+    set names [eco_check $::check_count]
+    incr ::check_count
+    if { [llength $names] == 0 } {
+      return
+    }
+    if { $check >= $::env(PKTZ_ECO_CHECK_ROUNDS) } {
+      puts "ECO: markers of the router's check left after $check rounds"
+      return
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        if { $net ni $reroute } {
+          lappend reroute $net
+        }
+        puts "ECO: $name in a marker of the router's check, to route again"
+      }
+    }
+  }
+}
+set check_count 1
+
+proc eco_route_rounds { } {
   global arguments block reroute
   set rounds $::env(PKTZ_ECO_ROUTE_ROUNDS)
   for {set round 1} {1} {incr round} {
