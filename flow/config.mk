@@ -140,22 +140,25 @@ export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # alone, with every other net held as fixed special wiring (flow/eco.tcl).
 # On run r16's block a plain incremental route of the 320 changed nets held
 # 30.7 GB a fifth of the way through its first pass and was stopped; held,
-# the first pass took 2.8 minutes at 13 GB. A held net in a marker is
-# routed again in the next round; every round but the last stops after
-# PKTZ_ECO_ROUND_PASSES passes.
+# the first pass took 2.8 minutes at 13 GB. Rounds of at most
+# PKTZ_ECO_ROUND_PASSES passes each route the nets without wiring; the nets
+# in a marker of the router, or, once it ends clean, of its checker, go to
+# the next round, at most PKTZ_ECO_ROUTE_ROUNDS rounds.
 export PKTZ_ECO               = 1
-export PKTZ_ECO_ROUTE_ROUNDS  = 3
+export PKTZ_ECO_ROUTE_ROUNDS  = 6
 export PKTZ_ECO_ROUND_PASSES  = 8
 # In run r17 (cells only, held nets named in markers cleared) three M2
 # shorts between new nets and held wires moved from net to net over two
 # rounds. Held nets with M1 to M3 wiring within this many um of a new or
-# changed cell, or of a marker, are routed again with the changed nets.
+# changed cell are routed again with the changed nets.
 export PKTZ_ECO_RELEASE_MARGIN = 0.5
-# After the router, its checker runs on the released block (the router's own
-# count missed 563 markers against held nets in run r18); a marker on a net
-# routed here sends both nets to another round, at most this many checks.
-# The checker runs in vertical strips of this many um to bound its memory.
-export PKTZ_ECO_CHECK_ROUNDS  = 4
+# In run r19's first trial, 15 markers between two inputs of one cell stayed
+# through two rounds. Held nets with wiring on any layer within this many um
+# of a marker are routed again with the marker's nets.
+export PKTZ_ECO_MARKER_MARGIN = 0.75
+# The router's checker runs on the released block in vertical strips of
+# this many um to bound its memory (18.5 GB on run r18's block in 55 um
+# strips; 26.4 GB for the whole block at once).
 export PKTZ_ECO_CHECK_STRIP   = 55
 export PKTZ_ECO_SLEW_MARGIN   = 5
 

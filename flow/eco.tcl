@@ -141,7 +141,7 @@ puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed"
 set release_boxes {}
 foreach name [array names changed] {
   set box [[$block findInst $name] getBBox]
-  lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend release_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] cell {M1 M2 M3 V1 V2}]
 }
 
 # Remove the wires of every net whose pins changed or moved
@@ -244,32 +244,24 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 proc eco_hold_nets { } {
   global block reroute held release_boxes
-  set rerouted {}
-  foreach net $reroute {
-    dict set rerouted [$net getName] 1
-  }
-
-  # Index the release areas by 2 um tiles, widened by the margin
-  set margin [$block micronsToDbu $::env(PKTZ_ECO_RELEASE_MARGIN)]
+  # Index the release areas by 2 um tiles, widened by their margins: a
+  # changed cell's by PKTZ_ECO_RELEASE_MARGIN on M1 to M3, a marker's by
+  # PKTZ_ECO_MARKER_MARGIN on its layer and the layers next to it
+  set margins [dict create cell [$block micronsToDbu $::env(PKTZ_ECO_RELEASE_MARGIN)] \
+    marker [$block micronsToDbu $::env(PKTZ_ECO_MARKER_MARGIN)]]
   set tile [$block micronsToDbu 2]
   set tiles {}
   foreach box $release_boxes {
-    lassign $box x1 y1 x2 y2
+    lassign $box x1 y1 x2 y2 kind names
+    set margin [dict get $margins $kind]
     set x1 [expr { $x1 - $margin }]
     set y1 [expr { $y1 - $margin }]
     set x2 [expr { $x2 + $margin }]
     set y2 [expr { $y2 + $margin }]
     for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile} {incr i} {
       for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile} {incr j} {
-        dict lappend tiles $i,$j [list $x1 $y1 $x2 $y2]
+        dict lappend tiles $i,$j [list $x1 $y1 $x2 $y2 $names]
       }
-    }
-  }
-  set low {}
-  foreach layer {M1 M2 M3 V1 V2} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if { $tech_layer ne "NULL" } {
-      dict set low $tech_layer 1
     }
   }
 
@@ -281,8 +273,7 @@ proc eco_hold_nets { } {
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-         || [dict exists $rerouted [$net getName]] } {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
     set wire [$net getWire]
@@ -319,15 +310,14 @@ proc eco_hold_nets { } {
     if { [dict size $tiles] > 0 } {
       foreach extent $extents {
         lassign $extent layer x1 y1 x2 y2
-        if { ![dict exists $low $layer] } {
-          continue
-        }
+        set name [$layer getName]
         for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
           for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
             if { [dict exists $tiles $i,$j] } {
               foreach area [dict get $tiles $i,$j] {
-                lassign $area bx1 by1 bx2 by2
-                if { $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+                lassign $area bx1 by1 bx2 by2 names
+                if { $name in $names
+                     && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
                   set blocking 1
                   break
                 }
@@ -367,7 +357,7 @@ proc eco_hold_nets { } {
     odb::dbAccessPoint_destroy $point
     incr points
   }
-  puts "ECO: $released nets with M1 to M3 wiring at a changed cell or marker routed again"
+  puts "ECO: $released held nets with wiring near a changed cell or a marker routed again"
   puts "ECO: [llength $held] routed nets held as $boxes special shapes ($patches of them\
     the router's patches), $points access points dropped"
 }
@@ -420,14 +410,32 @@ proc eco_marker_nets { report } {
 
 # Add the router's marker areas to the release areas
 proc eco_marker_boxes { report } {
-  global block release_boxes
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2] } {
-      lappend release_boxes [lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]
+    if { [regexp {bbox = } $line] } {
+      eco_marker_area $line
     }
   }
   close $file
+}
+
+# Add a marker's area to the release areas, from its bbox line
+# A marker on Mn frees Mn-1 to Mn+1 and the vias between them; one on a via
+# layer Vn frees Mn, Mn+1 and Vn.
+proc eco_marker_area { line } {
+  global block release_boxes
+  if { ![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+          $line -> x1 y1 x2 y2 layer] } {
+    error "ECO: unread marker line: $line"
+  }
+  if { [regexp {^M([0-9]+)$} $layer -> n] } {
+    set names [list M[expr { $n - 1 }] M$n M[expr { $n + 1 }] V[expr { $n - 1 }] V$n]
+  } elseif { [regexp {^V([0-9]+)$} $layer -> n] } {
+    set names [list M$n M[expr { $n + 1 }] V$n]
+  } else {
+    set names [list $layer]
+  }
+  lappend release_boxes [list {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }] marker $names]
 }
 
 # Check the new wiring with the router's checker, all nets ordinary again
@@ -439,9 +447,8 @@ proc eco_marker_boxes { report } {
 # to bound its memory (the whole block at once held 26.4 GB); each marker
 # that names a net routed by this stage sends both of its nets, and the held
 # nets near it, to another round. The checker also reports false markers at
-# its tiles' edges, so a marker can come back at the same place: after
-# PKTZ_ECO_CHECK_ROUNDS rounds the markers left are reported and the stage
-# goes on; sign-off's routing check judges the result.
+# its tiles' edges, so a marker can come back at the same place; the rounds
+# are bounded, and sign-off's routing check judges the result.
 proc eco_check { round } {
   global block reroute release_boxes
   set routed {}
@@ -458,24 +465,31 @@ proc eco_check { round } {
   for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
     set x2 [expr { min($x + $step, [$die xMax]) }]
     set strip $::env(REPORTS_DIR)/5_4_eco_check_strip.rpt
+    file delete $strip
     drt::check_drc -box [list $x [$die yMin] $x2 [$die yMax]] -output_file $strip \
       -marker_name eco_check
-    set file [open $strip]
-    set lines [split [read $file] "\n"]
-    close $file
+    set category [$block findMarkerCategory eco_check]
+    set count [expr { $category eq "NULL" ? 0 : [$category getMarkerCount] }]
+    if { [file exists $strip] } {
+      set file [open $strip]
+      set lines [split [read $file] "\n"]
+      close $file
+    } elseif { $count == 0 } {
+      set lines {}
+    } else {
+      error "ECO: the router's check counted $count markers and wrote no report"
+    }
     puts -nonewline $all [join $lines "\n"]
+    set read 0
     for {set i 0} {$i < [llength $lines]} {incr i} {
       if { ![string match "violation type:*" [lindex $lines $i]] } {
         continue
       }
       incr markers
+      incr read
       set nets [lmap {match name} [regexp -all -inline {net:(\S+)} [lindex $lines [expr { $i + 1 }]]] {
         string map {\\ {}} $name
       }]
-      if { ![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
-              [lindex $lines [expr { $i + 2 }]] -> bx1 by1 bx2 by2] } {
-        error "ECO: unread marker in the router's check: [lindex $lines [expr { $i + 2 }]]"
-      }
       set mine 0
       foreach name $nets {
         if { [dict exists $routed $name] } {
@@ -485,10 +499,12 @@ proc eco_check { round } {
       if { $mine } {
         incr ours
         lappend names {*}$nets
-        lappend release_boxes [lmap value [list $bx1 $by1 $bx2 $by2] { $block micronsToDbu $value }]
+        eco_marker_area [lindex $lines [expr { $i + 2 }]]
       }
     }
-    set category [$block findMarkerCategory eco_check]
+    if { $read != $count } {
+      error "ECO: the router's check counted $count markers, and $read were read from its report"
+    }
     if { $category ne "NULL" } {
       odb::dbMarkerCategory_destroy $category
     }
@@ -500,48 +516,33 @@ proc eco_check { round } {
   return [lsort -unique $names]
 }
 
-# Route in detail, clearing held nets that the router cannot work round
-# A pin without access (DRT-1231) or a marker against a held net's wire is
-# cleared by routing that net again too: its wire goes, and the router runs
-# again with it among the changed nets, as do the held nets with M1 to M3
-# wiring within PKTZ_ECO_RELEASE_MARGIN of a marker. Every round but the
-# last stops after PKTZ_ECO_ROUND_PASSES passes.
+# Route in detail, round by round, until the router and its checker agree
+# Each round routes the nets that have no wiring, with every routed net held,
+# those routed in earlier rounds too. A pin without access (DRT-1231) or a
+# marker of the router sends the nets that it names to the next round, and
+# once the router ends clean, so does a marker of its checker on a net that
+# this stage routed (eco_check). Held nets with wiring within
+# PKTZ_ECO_MARKER_MARGIN of a marker, on any layer, go with them: in run r19's
+# first trial, 15 markers between two inputs of one cell stayed through 26
+# passes of two rounds with only M1 to M3 wiring within 0.5 um freed. Each
+# round stops after PKTZ_ECO_ROUND_PASSES passes, and what is left after
+# PKTZ_ECO_ROUTE_ROUNDS rounds is reported for sign-off to judge.
 proc eco_route { } {
-  global block reroute
-  for {set check 1} {1} {incr check} {
-    eco_route_rounds
-    set names [eco_check $::check_count]
-    incr ::check_count
-    if { [llength $names] == 0 } {
-      return
-    }
-    if { $check >= $::env(PKTZ_ECO_CHECK_ROUNDS) } {
-      puts "ECO: markers of the router's check left after $check rounds"
-      return
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        if { $net ni $reroute } {
-          lappend reroute $net
-        }
-        puts "ECO: $name in a marker of the router's check, to route again"
-      }
-    }
-  }
-}
-set check_count 1
-
-proc eco_route_rounds { } {
   global arguments block reroute
   set rounds $::env(PKTZ_ECO_ROUTE_ROUNDS)
+  set passes [list -droute_end_iter $::env(PKTZ_ECO_ROUND_PASSES)]
   for {set round 1} {1} {incr round} {
-    set passes [expr { $round < $rounds ? [list -droute_end_iter $::env(PKTZ_ECO_ROUND_PASSES)] : {} }]
-    puts "ECO: detailed route, round $round of at most $rounds, [ord::thread_count] threads"
+    set count 0
+    foreach net $reroute {
+      if { [$net getWire] eq "NULL" } {
+        incr count
+      }
+    }
+    puts "ECO: detailed route, round $round of at most $rounds, $count nets, [ord::thread_count] threads"
     eco_hold_nets
     set failed [catch { tee -variable route_log [list log_cmd detailed_route {*}$arguments {*}$passes] } message]
     eco_release_nets
+    eco_progress "round $round routed"
     if { $failed } {
       set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
       if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
@@ -559,27 +560,37 @@ proc eco_route_rounds { } {
     } else {
       set violations [drt::detailed_route_num_drvs]
       puts "ECO: round $round left $violations router violations"
-      if { $violations == 0 } {
-        return
+      if { $violations > 0 } {
+        set names [eco_marker_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+        eco_marker_boxes $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+      } else {
+        set names [eco_check $round]
+        if { [llength $names] == 0 } {
+          return
+        }
       }
-      set names [eco_marker_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-      eco_marker_boxes $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    }
+    if { $round >= $rounds } {
+      if { $failed } {
+        error $message
+      }
+      puts "ECO: markers left after $round rounds"
+      return
     }
     set cleared 0
     foreach name $names {
       set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" && $net ni $reroute } {
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
-        lappend reroute $net
+        if { $net ni $reroute } {
+          lappend reroute $net
+        }
         incr cleared
         puts "ECO: $name cleared, to route again"
       }
     }
-    if { $failed && ($cleared == 0 || $round >= $rounds) } {
+    if { $failed && $cleared == 0 } {
       error $message
-    }
-    if { $round >= $rounds } {
-      return
     }
   }
 }
@@ -594,7 +605,6 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend arguments -verbose 1
 
 if { [llength $reroute] > 0 } {
