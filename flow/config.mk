@@ -152,9 +152,9 @@ export PKTZ_ECO_ROUND_PASSES  = 8
 # rounds. Held nets with M1 to M3 wiring within this many um of a new or
 # changed cell are routed again with the changed nets.
 export PKTZ_ECO_RELEASE_MARGIN = 0.5
-# In run r19's first trial, 15 markers between two inputs of one cell stayed
-# through two rounds. Held nets with wiring on any layer within this many um
-# of a marker are routed again with the marker's nets.
+# Held nets with wiring within this many um of a marker, on its layer and
+# the layers next to it, are routed again with the marker's nets in the
+# next round.
 export PKTZ_ECO_MARKER_MARGIN = 0.75
 # The router's checker runs on the released block in vertical strips of
 # this many um to bound its memory (18.5 GB on run r18's block in 55 um

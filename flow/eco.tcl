@@ -264,6 +264,10 @@ proc eco_hold_nets { } {
       }
     }
   }
+  # Each area frees the nets near it once: the nets routed in its round are
+  # held in the next (the first run of cab4e94 freed the 2,704 nets near
+  # the new cells again in its second round, and repeated the first)
+  set release_boxes {}
 
   set held {}
   set released 0
@@ -522,10 +526,8 @@ proc eco_check { round } {
 # marker of the router sends the nets that it names to the next round, and
 # once the router ends clean, so does a marker of its checker on a net that
 # this stage routed (eco_check). Held nets with wiring within
-# PKTZ_ECO_MARKER_MARGIN of a marker, on any layer, go with them: in run r19's
-# first trial, 15 markers between two inputs of one cell stayed through 26
-# passes of two rounds with only M1 to M3 wiring within 0.5 um freed. Each
-# round stops after PKTZ_ECO_ROUND_PASSES passes, and what is left after
+# PKTZ_ECO_MARKER_MARGIN of a marker, on its layer and the layers next to
+# it, go with them. Each round stops after PKTZ_ECO_ROUND_PASSES passes, and what is left after
 # PKTZ_ECO_ROUTE_ROUNDS rounds is reported for sign-off to judge.
 proc eco_route { } {
   global arguments block reroute
