@@ -75,9 +75,31 @@ views: finish
 ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
 ECO_THREADS = 8
 
+# Each round of the router and each check runs in a session of its own
+# (flow/eco_lib.tcl says why): rounds until the router ends clean and its
+# checker finds no marker on the nets routed here, at most
+# PKTZ_ECO_ROUTE_ROUNDS of them (flow/config.mk).
+ECO_ROUNDS = $(shell $(FLOW_MAKE) --no-print-directory print-PKTZ_ECO_ROUTE_ROUNDS | sed -n 's/^PKTZ_ECO_ROUTE_ROUNDS: //p')
+
 do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ECO_THREADS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)
+	rm -f $(FLOW_RESULTS)/5_4_eco_router.status $(FLOW_RESULTS)/5_4_eco_check.status
+	@test -n "$(ECO_ROUNDS)" || { echo "do-eco: PKTZ_ECO_ROUTE_ROUNDS is not set"; exit 1; }
+	round=1; while :; do \
+	  PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_round$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
+	  router=$$(cat $(FLOW_RESULTS)/5_4_eco_router.status) || exit 1; \
+	  if [ "$$router" = 0 ]; then \
+	    PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_check$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
+	    check=$$(cat $(FLOW_RESULTS)/5_4_eco_check.status) || exit 1; \
+	    if [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
+	  fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "do-eco: markers left after $$round rounds"; break; fi; \
+	  round=$$((round + 1)); \
+	done
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS)
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
 
 # Hand-off views of a revision

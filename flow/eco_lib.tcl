@@ -1,0 +1,395 @@
+# Repair after routing: procedures shared by its sessions
+# flow/eco.tcl repairs and writes the block with the changed nets unrouted;
+# each round of flow/eco_round.tcl routes the nets without wiring, each
+# flow/eco_check.tcl runs the router's checker on the result, and
+# flow/eco_final.tcl fills the rows and writes 5_4_eco.odb. Every router
+# call and every check runs in a session of its own: the router keeps its
+# own copy of the block from its first call and only updates it on a later
+# one (TritonRoute::initDesign, io::Parser::updateDesign), which did not
+# follow the held nets' special wiring. In the first run of 4f4eb5d, whose
+# rounds shared one session, the second round routed 65 held nets again,
+# took 18 minutes for 142 nets and left the first round's 15 markers.
+
+# The stage's state between sessions: the nets routed here, the areas whose
+# held nets the next round routes too, the nets that it must route again,
+# and the cells that the repair changed
+set eco_state_file $::env(RESULTS_DIR)/5_4_eco_state.tcl
+proc eco_save_state { } {
+  global eco_state eco_state_file reroute release_boxes pending
+  set eco_state(reroute) [lsort -unique [lmap net $reroute { $net getName }]]
+  set eco_state(release_boxes) $release_boxes
+  set eco_state(pending) [lsort -unique $pending]
+  set file [open $eco_state_file.tmp w]
+  foreach key [lsort [array names eco_state]] {
+    puts $file [list set eco_state($key) $eco_state($key)]
+  }
+  close $file
+  file rename -force $eco_state_file.tmp $eco_state_file
+}
+proc eco_load_state { } {
+  global eco_state eco_state_file block reroute release_boxes pending
+  uplevel #0 [list source $eco_state_file]
+  set reroute {}
+  foreach name $eco_state(reroute) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "ECO: the stage's state names net $name, which the block does not have"
+    }
+    lappend reroute $net
+  }
+  set release_boxes $eco_state(release_boxes)
+  set pending $eco_state(pending)
+}
+
+# Write one figure for the stage's loop to read
+proc eco_status { name value } {
+  set file [open $::env(RESULTS_DIR)/5_4_eco_$name.status w]
+  puts $file $value
+  close $file
+}
+
+# Print the time and peak memory so far
+proc eco_progress { message } {
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+([0-9]+)} [read $status] -> peak
+  close $status
+  puts [format "ECO: %s (%.1f min, peak %.1f GB)" $message \
+    [expr { ([clock seconds] - $::eco_start) / 60.0 }] [expr { $peak / 1048576.0 }]]
+}
+
+# Digest of a net's wiring: its entries' count, and a weighted sum of their
+# codes and values
+proc eco_wire_digest { wire } {
+  set count [$wire length]
+  set sum 0
+  for {set i 0} {$i < $count} {incr i} {
+    set sum [expr { ($sum * 31 + [$wire getOpcode $i] * 7 + [$wire getData $i]) % 2305843009213693951 }]
+  }
+  return "$count:$sum"
+}
+
+# Hold every other routed net as special wiring
+# The router skips special nets and reads their wiring as fixed shapes, so
+# only the changed nets are routed and no other wire can move. Each held net
+# gets its routed shapes as special wires, and its own wiring is detached
+# while the router runs, since the router's write-back destroys the wiring of
+# every net (seen on run r16's block). On that block a plain incremental
+# route held 30.7 GB a fifth of the way through its first pass (8 threads),
+# on its way past this machine's memory; run r14's had counted 1.7 million
+# markers at 30%. The access points of the last route are dropped too: the
+# router's write-back crashed on them (signal 11 in dbITerm::setAccessPoint)
+# with nets held, and it finds them again for the nets that it routes.
+# A net's patches: the router's RECT entries, which dbWirePathItr leaves out
+# Run r18's block had 167,743 of them, each written as a path of its own
+# (PATH with the layer's id, X, Y, then RECT with four offsets from that
+# point); 189 of its 563 sign-off routing markers touched a patch of a held
+# net, which the router had not seen while the net was held. Another form
+# stops the stage.
+proc eco_wire_patches { wire } {
+  global layer_by_id
+  set patches {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if { ([$wire getOpcode $i] & 31) != 14 } {
+      continue
+    }
+    if { $i < 3 || $i + 3 >= $count
+         || ([$wire getOpcode [expr { $i - 3 }]] & 31) != 0
+         || ([$wire getOpcode [expr { $i - 2 }]] & 31) != 4
+         || ([$wire getOpcode [expr { $i - 1 }]] & 31) != 5 } {
+      error "ECO: a patch of net [[$wire getNet] getName] at entry $i is not\
+        written as PATH, X, Y, RECT"
+    }
+    set id [$wire getData [expr { $i - 3 }]]
+    if { ![info exists layer_by_id($id)] } {
+      error "ECO: a patch of net [[$wire getNet] getName] names layer id $id"
+    }
+    set x [$wire getData [expr { $i - 2 }]]
+    set y [$wire getData [expr { $i - 1 }]]
+    lappend patches [list $layer_by_id($id) \
+      [expr { $x + [$wire getData $i] }] [expr { $y + [$wire getData [expr { $i + 1 }]] }] \
+      [expr { $x + [$wire getData [expr { $i + 2 }]] }] [expr { $y + [$wire getData [expr { $i + 3 }]] }]]
+  }
+  return $patches
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set layer_by_id([$layer getId]) $layer
+}
+
+proc eco_hold_nets { } {
+  global block reroute held release_boxes
+  # Index the release areas by 2 um tiles, widened by their margins: a
+  # changed cell's by PKTZ_ECO_RELEASE_MARGIN on M1 to M3, a marker's by
+  # PKTZ_ECO_MARKER_MARGIN on its layer and the layers next to it
+  set margins [dict create cell [$block micronsToDbu $::env(PKTZ_ECO_RELEASE_MARGIN)] \
+    marker [$block micronsToDbu $::env(PKTZ_ECO_MARKER_MARGIN)]]
+  set tile [$block micronsToDbu 2]
+  set tiles {}
+  foreach box $release_boxes {
+    lassign $box x1 y1 x2 y2 kind names
+    set margin [dict get $margins $kind]
+    set x1 [expr { $x1 - $margin }]
+    set y1 [expr { $y1 - $margin }]
+    set x2 [expr { $x2 + $margin }]
+    set y2 [expr { $y2 + $margin }]
+    for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile} {incr i} {
+      for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile} {incr j} {
+        dict lappend tiles $i,$j [list $x1 $y1 $x2 $y2 $names]
+      }
+    }
+  }
+  # Each area frees the nets near it once: the nets routed in its round are
+  # held in the next (the first run of cab4e94 freed the 2,704 nets near
+  # the new cells again in its second round, and repeated the first)
+  set release_boxes {}
+
+  set held {}
+  set released 0
+  set boxes 0
+  set patches 0
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set shapes {}
+    set extents {}
+    $itr begin $wire
+    while { [$itr getNextPath $path] } {
+      while { [$itr getNextShape $pshape] } {
+        set shape [$pshape cget -shape]
+        if { [$shape isVia] } {
+          set point [$pshape cget -point]
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via $via [$point getX] [$point getY]]
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        lappend extents [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach patch [eco_wire_patches $wire] {
+      lappend shapes [list box {*}$patch]
+      lappend extents $patch
+      incr patches
+    }
+    set blocking 0
+    if { [dict size $tiles] > 0 } {
+      foreach extent $extents {
+        lassign $extent layer x1 y1 x2 y2
+        set name [$layer getName]
+        for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
+          for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
+            if { [dict exists $tiles $i,$j] } {
+              foreach area [dict get $tiles $i,$j] {
+                lassign $area bx1 by1 bx2 by2 names
+                if { $name in $names
+                     && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+                  set blocking 1
+                  break
+                }
+              }
+            }
+          }
+        }
+        if { $blocking } {
+          break
+        }
+      }
+    }
+    if { $blocking } {
+      odb::dbWire_destroy $wire
+      lappend reroute $net
+      incr released
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if { [lindex $item 0] eq "via" } {
+        lassign $item kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $item kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+      incr boxes
+    }
+    lappend held [list $net $wire [eco_wire_digest $wire]]
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+  }
+  set points 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  puts "ECO: $released held nets with wiring near a changed cell or a marker routed again"
+  puts "ECO: [llength $held] routed nets held as $boxes special shapes ($patches of them\
+    the router's patches), $points access points dropped"
+}
+
+# Give the held nets back their own wiring alone, unchanged
+# A held net can come back with wiring of the router's too (one net in round
+# 2 of run r17, whose held nets had lost their guides in round 1): the
+# router's part goes and the held wiring alone comes back.
+proc eco_release_nets { } {
+  global held
+  set changed 0
+  set extra 0
+  foreach item $held {
+    lassign $item net wire digest
+    $net destroySWires
+    $net clearSpecial
+    if { [$net getWire] ne "NULL" } {
+      incr extra
+      puts "ECO: held net [$net getName] got wiring from the router, which is dropped"
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    if { [eco_wire_digest $wire] ne $digest } {
+      incr changed
+      puts "ECO: held net [$net getName] changed its wiring"
+    }
+  }
+  if { $changed > 0 } {
+    error "ECO: $changed held nets changed in the router"
+  }
+  puts "ECO: [llength $held] held nets released with their wiring unchanged,\
+    $extra with the router's wiring dropped"
+  set held {}
+}
+
+# Name the nets in the router's markers
+proc eco_marker_nets { report } {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+# Add the router's marker areas to the release areas
+proc eco_marker_boxes { report } {
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {bbox = } $line] } {
+      eco_marker_area $line
+    }
+  }
+  close $file
+}
+
+# Add a marker's area to the release areas, from its bbox line
+# A marker on Mn frees Mn-1 to Mn+1 and the vias between them; one on a via
+# layer Vn frees Mn, Mn+1 and Vn.
+proc eco_marker_area { line } {
+  global block release_boxes
+  if { ![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+          $line -> x1 y1 x2 y2 layer] } {
+    error "ECO: unread marker line: $line"
+  }
+  if { [regexp {^M([0-9]+)$} $layer -> n] } {
+    set names [list M[expr { $n - 1 }] M$n M[expr { $n + 1 }] V[expr { $n - 1 }] V$n]
+  } elseif { [regexp {^V([0-9]+)$} $layer -> n] } {
+    set names [list M$n M[expr { $n + 1 }] V$n]
+  } else {
+    set names [list $layer]
+  }
+  lappend release_boxes [list {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }] marker $names]
+}
+
+# Check the new wiring with the router's checker, all nets ordinary again
+# The router's own count ended at 0 in run r18, yet sign-off's routing check
+# found 563 corner, end-of-line and spacing markers, each between a net
+# routed again and a held one, 343 of them at a patch that the router had
+# put on the net it routed. The router's checker (drt::check_drc) is run
+# here on the released block, in vertical strips of PKTZ_ECO_CHECK_STRIP um
+# to bound its memory (the whole block at once held 26.4 GB); each marker
+# that names a net routed by this stage sends both of its nets, and the held
+# nets near it, to another round. The checker also reports false markers at
+# its tiles' edges, so a marker can come back at the same place; the rounds
+# are bounded, and sign-off's routing check judges the result.
+proc eco_check { round } {
+  global block reroute release_boxes
+  set routed {}
+  foreach net $reroute {
+    dict set routed [$net getName] 1
+  }
+  set die [$block getDieArea]
+  set step [$block micronsToDbu $::env(PKTZ_ECO_CHECK_STRIP)]
+  set report $::env(REPORTS_DIR)/5_4_eco_check_$round.rpt
+  set all [open $report w]
+  set markers 0
+  set ours 0
+  set names {}
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    set x2 [expr { min($x + $step, [$die xMax]) }]
+    set strip $::env(REPORTS_DIR)/5_4_eco_check_strip.rpt
+    file delete $strip
+    drt::check_drc -box [list $x [$die yMin] $x2 [$die yMax]] -output_file $strip \
+      -marker_name eco_check
+    set category [$block findMarkerCategory eco_check]
+    set count [expr { $category eq "NULL" ? 0 : [$category getMarkerCount] }]
+    if { [file exists $strip] } {
+      set file [open $strip]
+      set lines [split [read $file] "\n"]
+      close $file
+    } elseif { $count == 0 } {
+      set lines {}
+    } else {
+      error "ECO: the router's check counted $count markers and wrote no report"
+    }
+    puts -nonewline $all [join $lines "\n"]
+    set read 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+      if { ![string match "violation type:*" [lindex $lines $i]] } {
+        continue
+      }
+      incr markers
+      incr read
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} [lindex $lines [expr { $i + 1 }]]] {
+        string map {\\ {}} $name
+      }]
+      set mine 0
+      foreach name $nets {
+        if { [dict exists $routed $name] } {
+          set mine 1
+        }
+      }
+      if { $mine } {
+        incr ours
+        lappend names {*}$nets
+        eco_marker_area [lindex $lines [expr { $i + 2 }]]
+      }
+    }
+    if { $read != $count } {
+      error "ECO: the router's check counted $count markers, and $read were read from its report"
+    }
+    if { $category ne "NULL" } {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  close $all
+  file delete $::env(REPORTS_DIR)/5_4_eco_check_strip.rpt
+  puts "ECO: the router's check, round $round: $markers markers, $ours of them on nets routed here"
+  eco_progress "checked"
+  return [lsort -unique $names]
+}
