@@ -156,6 +156,11 @@ export PKTZ_ECO_RELEASE_MARGIN = 0.5
 # the layers next to it, are routed again with the marker's nets in the
 # next round.
 export PKTZ_ECO_MARKER_MARGIN = 0.75
+# A marker of the router's checker is one that the router does not see
+# against held wiring, so each net routed again may make another: in the
+# first run of a2babfc, 2,778 nets routed again gave 480 such markers. Only
+# held nets within this many um of the marker go with its two nets.
+export PKTZ_ECO_CHECK_MARGIN  = 0
 # The router's checker runs on the released block in vertical strips of
 # this many um to bound its memory (18.5 GB on run r18's block in 55 um
 # strips; 26.4 GB for the whole block at once).

@@ -120,9 +120,11 @@ proc eco_hold_nets { } {
   global block reroute held release_boxes
   # Index the release areas by 2 um tiles, widened by their margins: a
   # changed cell's by PKTZ_ECO_RELEASE_MARGIN on M1 to M3, a marker's by
-  # PKTZ_ECO_MARKER_MARGIN on its layer and the layers next to it
+  # PKTZ_ECO_MARKER_MARGIN on its layer and the layers next to it, and a
+  # marker of the router's checker by PKTZ_ECO_CHECK_MARGIN
   set margins [dict create cell [$block micronsToDbu $::env(PKTZ_ECO_RELEASE_MARGIN)] \
-    marker [$block micronsToDbu $::env(PKTZ_ECO_MARKER_MARGIN)]]
+    marker [$block micronsToDbu $::env(PKTZ_ECO_MARKER_MARGIN)] \
+    check [$block micronsToDbu $::env(PKTZ_ECO_CHECK_MARGIN)]]
   set tile [$block micronsToDbu 2]
   set tiles {}
   foreach box $release_boxes {
@@ -300,7 +302,7 @@ proc eco_marker_boxes { report } {
 # Add a marker's area to the release areas, from its bbox line
 # A marker on Mn frees Mn-1 to Mn+1 and the vias between them; one on a via
 # layer Vn frees Mn, Mn+1 and Vn.
-proc eco_marker_area { line } {
+proc eco_marker_area { line { kind marker } } {
   global block release_boxes
   if { ![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
           $line -> x1 y1 x2 y2 layer] } {
@@ -313,7 +315,7 @@ proc eco_marker_area { line } {
   } else {
     set names [list $layer]
   }
-  lappend release_boxes [list {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }] marker $names]
+  lappend release_boxes [list {*}[lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }] $kind $names]
 }
 
 # Check the new wiring with the router's checker, all nets ordinary again
@@ -377,7 +379,7 @@ proc eco_check { round } {
       if { $mine } {
         incr ours
         lappend names {*}$nets
-        eco_marker_area [lindex $lines [expr { $i + 2 }]]
+        eco_marker_area [lindex $lines [expr { $i + 2 }]] check
       }
     }
     if { $read != $count } {
