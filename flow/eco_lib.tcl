@@ -367,8 +367,9 @@ proc eco_check { round } {
       }
       incr markers
       incr read
+      # The report names nets as the block does, escapes and all
       set nets [lmap {match name} [regexp -all -inline {net:(\S+)} [lindex $lines [expr { $i + 1 }]]] {
-        string map {\\ {}} $name
+        set name
       }]
       set mine 0
       foreach name $nets {
