@@ -21,6 +21,7 @@ r14    70a09e3   signoff  +44.9 ps    0           -23.5 ps    0         0       
 r16    474103f   signoff  +53.4 ps    0           -20.5 ps    0         0         88,072      tree edits
 r17    e8099a2   signoff  +53.4 ps    0           +2.9 ps     0         0         88,232      repair after route
 r18    e1c2adf   signoff  +53.4 ps    0           +2.9 ps     0         0         88,232      repair, own extraction
+r19    4c2866c   eco      +53.4 ps    0           +10.1 ps    n/a       535       88,232      repair in rounds
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -32,7 +33,10 @@ hold is at SS), and so is run r16's (its worst hold is at FF), and so are
 runs r17's and r18's (the repair on r16's routed block; worst hold at FF;
 the DRC column is the repair's router, whose count misses the spacing
 markers that sign-off found between its new wires and the held nets; see
-r17_repair_after_route.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+r17_repair_after_route.rst). Run r19's slack is the repair's own after its
+repair, under the flow constraints with the changed nets estimated (hold at
+FF), and its DRC column is the router's checker after its first round, on
+the nets routed again (r19_repair_rounds.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
