@@ -145,12 +145,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # in a marker of the router, or, once it ends clean, of its checker, go to
 # the next round, at most PKTZ_ECO_ROUTE_ROUNDS rounds.
 export PKTZ_ECO               = 1
-# One round until the held nets keep their route guides: holding a net
-# clears its guides (the router stops, DRT-0153, on a special net with
-# guides), and a net sent back to a later round without them is not routed.
-# Run r19's rounds 2 to 5 left 862 of the 3,227 nets routed here without
-# wiring, which the checker, finding no wire, did not flag.
-export PKTZ_ECO_ROUTE_ROUNDS  = 1
+# Holding a net clears its route guides (the router stops, DRT-0153, on a
+# special net with guides), and the router leaves a net without guides
+# unrouted: run r19's rounds 2 to 5 left 862 of the 3,227 nets routed here
+# without wiring. Held nets now get their guides back with their wiring, and
+# a round stops on a net to route without guides or left without wiring.
+# Round 1 routes the changed nets (26.5 minutes in run r19); later rounds
+# route the few nets of the last markers and take minutes each.
+export PKTZ_ECO_ROUTE_ROUNDS  = 6
 export PKTZ_ECO_ROUND_PASSES  = 8
 # In run r17 (cells only, held nets named in markers cleared) three M2
 # shorts between new nets and held wires moved from net to net over two

@@ -227,7 +227,19 @@ proc eco_hold_nets { } {
       }
       incr boxes
     }
-    lappend held [list $net $wire [eco_wire_digest $wire]]
+    # The router stops on a special net with route guides (DRT-0153), so
+    # the guides are kept here and come back with the net's wiring: a net
+    # held in one round can be sent back to the next, and the router leaves
+    # a net without guides unrouted and says nothing (862 of 3,227 nets had
+    # no wiring after round 5 of the first run of 4c2866c)
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    lappend held [list $net $wire [eco_wire_digest $wire] $guides]
     $wire detach
     $net clearGuides
     $net setSpecial
@@ -250,10 +262,20 @@ proc eco_release_nets { } {
   global held
   set changed 0
   set extra 0
+  set guides 0
   foreach item $held {
-    lassign $item net wire digest
+    lassign $item net wire digest saved
     $net destroySWires
     $net clearSpecial
+    foreach entry $saved {
+      lassign $entry layer via x1 y1 x2 y2 congested term jumper
+      set rect [odb::new_Rect $x1 $y1 $x2 $y2]
+      set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+      odb::delete_Rect $rect
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+      incr guides
+    }
     if { [$net getWire] ne "NULL" } {
       incr extra
       puts "ECO: held net [$net getName] got wiring from the router, which is dropped"
@@ -268,8 +290,8 @@ proc eco_release_nets { } {
   if { $changed > 0 } {
     error "ECO: $changed held nets changed in the router"
   }
-  puts "ECO: [llength $held] held nets released with their wiring unchanged,\
-    $extra with the router's wiring dropped"
+  puts "ECO: [llength $held] held nets released with their wiring unchanged and\
+    their $guides route guides, $extra with the router's wiring dropped"
   set held {}
 }
 

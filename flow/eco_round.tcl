@@ -45,11 +45,21 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 lappend arguments -verbose 1
 
+# Every net to route has its route guides: the router leaves a net without
+# them unrouted and says nothing
 set count 0
+set unguided {}
 foreach net $reroute {
   if { [$net getWire] eq "NULL" } {
     incr count
+    if { [llength [$net getGuides]] == 0 } {
+      lappend unguided [$net getName]
+    }
   }
+}
+if { [llength $unguided] > 0 } {
+  error "ECO: [llength $unguided] nets to route in round $round have no route guide,\
+    for example [lrange $unguided 0 4]"
 }
 if { $count == 0 && [llength $release_boxes] == 0 } {
   puts "ECO: round $round has no net to route"
@@ -86,6 +96,17 @@ if { $failed } {
   set violations -1
   puts "ECO: round $round stopped on [llength $pending] pins without access"
 } else {
+  # Every net that the round was to route has wiring now
+  set unrouted {}
+  foreach net $reroute {
+    if { [$net getWire] eq "NULL" } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] > 0 } {
+    error "ECO: round $round left [llength $unrouted] of its nets without wiring,\
+      for example [lrange $unrouted 0 4]"
+  }
   set violations [drt::detailed_route_num_drvs]
   puts "ECO: round $round left $violations router violations"
   if { $violations > 0 } {
