@@ -50,7 +50,7 @@ check-floorplan-bad: place
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
-.PHONY: cts grt route eco finish views do-eco do-views
+.PHONY: cts grt route eco finish views do-eco do-views check-eco-bad
 
 cts: place
 	$(STAGE) cts $(FLOW_MAKE)
@@ -78,7 +78,11 @@ ECO_THREADS = 8
 # Each round of the router and each check runs in a session of its own
 # (flow/eco_lib.tcl says why): rounds until the router ends clean and its
 # checker finds no marker on the nets routed here, at most
-# PKTZ_ECO_ROUTE_ROUNDS of them (flow/config.mk).
+# PKTZ_ECO_ROUTE_ROUNDS of them (flow/config.mk). The checker runs after
+# every round, so that the nets of its markers go to the next round with
+# the router's own: in the first run of 69dce71 a round that left a few
+# router markers (15, then 10) had no check, and every other round was one
+# of a few nets.
 ECO_ROUNDS = $(shell $(FLOW_MAKE) --no-print-directory print-PKTZ_ECO_ROUTE_ROUNDS | sed -n 's/^PKTZ_ECO_ROUTE_ROUNDS: //p')
 
 do-eco:
@@ -90,17 +94,34 @@ do-eco:
 	  PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_round$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
 	  router=$$(cat $(FLOW_RESULTS)/5_4_eco_router.status) || exit 1; \
-	  if [ "$$router" = 0 ]; then \
-	    PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_check$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
-	    check=$$(cat $(FLOW_RESULTS)/5_4_eco_check.status) || exit 1; \
-	    if [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
-	  fi; \
+	  PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_check$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
+	  check=$$(cat $(FLOW_RESULTS)/5_4_eco_check.status) || exit 1; \
+	  if [ "$$router" = 0 ] && [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "do-eco: markers left after $$round rounds"; break; fi; \
 	  round=$$((round + 1)); \
 	done
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS)
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+
+# Bad cases for the round's own checks: a net to route without guides, and
+# a net that the router leaves without wiring (scripts/eco_bad.tcl); each
+# round must stop, naming what it found.
+ECO_BAD = $(FLOW_WORK)/eco_bad
+ECO_BAD_RESULTS = $(ECO_BAD)/results/asap7/pktz/base
+check-eco-bad: eco
+	@for fault in unguided:'have no route guide' unrouted:'without wiring'; do \
+	  name=$${fault%%:*}; expect=$${fault#*:}; \
+	  rm -rf $(ECO_BAD); mkdir -p $(ECO_BAD_RESULTS); \
+	  PKTZ_FAULT=$$name ECO_RESULTS=$(FLOW_RESULTS) ECO_BAD_RESULTS=$(ECO_BAD_RESULTS) \
+	    openroad -exit -no_splash -threads 2 -log $(FLOW_WORK)/eco_bad_$$name.log scripts/eco_bad.tcl || exit 1; \
+	  if PKTZ_ECO_ROUND=bad $(FLOW_MAKE) WORK_HOME=$(ECO_BAD) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_round_bad NUM_CORES=$(ECO_THREADS) > $(FLOW_WORK)/eco_bad_$$name.out 2>&1; \
+	  then echo "check-eco-bad: the round passed with fault $$name"; exit 1; \
+	  elif ! grep -q "ECO: .*$$expect" $(FLOW_WORK)/eco_bad_$$name.out; \
+	  then echo "check-eco-bad: the round failed with fault $$name, but not on its check"; exit 1; \
+	  else echo "check-eco-bad: fault $$name failed as expected"; fi; \
+	done
 
 # Hand-off views of a revision
 # The revision's sign-off configuration names its block, its signed-off

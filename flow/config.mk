@@ -153,6 +153,11 @@ export PKTZ_ECO               = 1
 # Round 1 routes the changed nets (26.5 minutes in run r19); later rounds
 # route the few nets of the last markers and take minutes each.
 export PKTZ_ECO_ROUTE_ROUNDS  = 6
+# Held nets with wiring where the router will work (the route guides of the
+# nets to route, and the release areas) stay ordinary nets with FIXED wiring,
+# which the router checks its new wires against with every rule
+# (flow/eco_lib.tcl, eco_hold_nets)
+export PKTZ_ECO_HOLD_FIXED    = 1
 export PKTZ_ECO_ROUND_PASSES  = 8
 # In run r17 (cells only, held nets named in markers cleared) three M2
 # shorts between new nets and held wires moved from net to net over two

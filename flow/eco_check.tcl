@@ -1,8 +1,9 @@
 # Repair after routing: the router's checker on the block of the last round
 # Runs in a session of its own, on the block as written, with every net
 # ordinary. A marker on a net that this stage routed sends both of its nets,
-# and the held nets near it, to the next round. Writes the number of such
-# markers to 5_4_eco_check.status.
+# and the held nets near it, to the next round, beside the nets of the
+# router's own markers. Writes the number of such markers to
+# 5_4_eco_check.status.
 set round $::env(PKTZ_ECO_ROUND)
 if { !$::env(PKTZ_ECO) } {
   puts "ECO: off, check $round does nothing"
@@ -19,6 +20,6 @@ if { [llength $reroute] == 0 } {
   exit
 }
 set before [llength $release_boxes]
-set pending [eco_check $round]
+set pending [lsort -unique [concat $pending [eco_check $round]]]
 eco_save_state
 eco_status check [expr { [llength $release_boxes] - $before }]

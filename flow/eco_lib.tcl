@@ -116,6 +116,71 @@ foreach layer [[ord::get_db_tech] getLayers] {
   set layer_by_id([$layer getId]) $layer
 }
 
+# A net's wiring as a list of steps for eco_wire_write
+# The wire's own entries, read with dbWireDecoder; a patch (RECT) is read
+# from the entry's four offsets, and a non-default rule (the clock nets')
+# goes with the path that it follows.
+proc eco_wire_read { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while { 1 } {
+    set op [$decoder next]
+    set id [$decoder getJunctionId]
+    switch $op {
+      0 { lappend steps [list path [$decoder getLayer]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer]] }
+      4 { lappend steps [list point $id {*}[$decoder getPoint]] }
+      5 { lappend steps [list point_ext $id {*}[$decoder getPoint_ext]] }
+      6 { lappend steps [list via $id [$decoder getVia]] }
+      7 { lappend steps [list tech_via $id [$decoder getTechVia]] }
+      8 { lappend steps [list rect {*}[lmap k {0 1 2 3} { $wire getData [expr { $id + $k }] }]] }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 {
+        # A non-default rule belongs to the path before it
+        set last [lindex $steps end]
+        if { [lindex $last 0] ni {path junction short} } {
+          error "ECO: a wiring rule of net [[$wire getNet] getName] follows no path"
+        }
+        lset steps end [list [lindex $last 0]_rule {*}[lrange $last 1 end] [$decoder getRule]]
+      }
+      12 { break }
+      default { error "ECO: net [[$wire getNet] getName] has wiring entry $op, which the stage does not copy" }
+    }
+  }
+  return $steps
+}
+
+# Write a net's wiring from eco_wire_read's steps, every path of one type
+proc eco_wire_write { net steps type } {
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  array set ids {}
+  foreach step $steps {
+    lassign $step kind a b c d
+    switch $kind {
+      path { $encoder newPath $a $type }
+      junction { $encoder newPath $ids($a) $type }
+      short { $encoder newPathShort $ids($a) $b $type }
+      path_rule { $encoder newPath $a $type $b }
+      junction_rule { $encoder newPath $ids($a) $type $b }
+      short_rule { $encoder newPathShort $ids($a) $b $type $c }
+      point { set ids($a) [$encoder addPoint $b $c] }
+      point_ext { set ids($a) [$encoder addPoint $b $c $d] }
+      via { set ids($a) [$encoder addVia $b] }
+      tech_via { set ids($a) [$encoder addTechVia $b] }
+      rect { $encoder addRect $a $b $c $d }
+      iterm { $encoder addITerm $a }
+      bterm { $encoder addBTerm $a }
+    }
+  }
+  $encoder end
+  return $wire
+}
+
 proc eco_hold_nets { } {
   global block reroute held release_boxes
   # Index the release areas by 2 um tiles, widened by their margins: a
@@ -145,8 +210,31 @@ proc eco_hold_nets { } {
   # the new cells again in its second round, and repeated the first)
   set release_boxes {}
 
+  # Tiles where the router will lay wires: the route guides of the nets
+  # without wiring, and the release areas, on every layer
+  set near {}
+  if { $::env(PKTZ_ECO_HOLD_FIXED) } {
+    foreach net $reroute {
+      if { [$net getWire] ne "NULL" } {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set i [expr { [$box xMin] / $tile }]} {$i <= [$box xMax] / $tile} {incr i} {
+          for {set j [expr { [$box yMin] / $tile }]} {$j <= [$box yMax] / $tile} {incr j} {
+            dict set near $i,$j 1
+          }
+        }
+      }
+    }
+    foreach key [dict keys $tiles] {
+      dict set near $key 1
+    }
+  }
+
   set held {}
   set released 0
+  set fixed 0
   set boxes 0
   set patches 0
   set itr [odb::dbWirePathItr]
@@ -216,6 +304,39 @@ proc eco_hold_nets { } {
       incr released
       continue
     }
+    # A held net with wiring in a tile where the router will work stays an
+    # ordinary net, with a copy of its wiring marked FIXED, which the router
+    # keeps as it is and checks its new wires against with every rule. The
+    # router does not hold its new wires to corner spacing against special
+    # wiring: 426 of the 550 checker markers on nets routed again after
+    # round 2 of the first run of 69dce71 were corner spacing against a held
+    # net. With the held nets near 51 of those nets kept FIXED, a trial left
+    # no corner spacing marker on them.
+    set is_near 0
+    if { [dict size $near] > 0 } {
+      foreach extent $extents {
+        lassign $extent layer x1 y1 x2 y2
+        for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$is_near} {incr i} {
+          for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$is_near} {incr j} {
+            if { [dict exists $near $i,$j] } {
+              set is_near 1
+            }
+          }
+        }
+        if { $is_near } {
+          break
+        }
+      }
+    }
+    if { $is_near } {
+      set digest [eco_wire_digest $wire]
+      set steps [eco_wire_read $wire]
+      $wire detach
+      set copy [eco_wire_write $net $steps FIXED]
+      lappend held [list $net $wire $digest {} [eco_wire_digest $copy]]
+      incr fixed
+      continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach item $shapes {
       if { [lindex $item 0] eq "via" } {
@@ -239,7 +360,7 @@ proc eco_hold_nets { } {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
         [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     }
-    lappend held [list $net $wire [eco_wire_digest $wire] $guides]
+    lappend held [list $net $wire [eco_wire_digest $wire] $guides {}]
     $wire detach
     $net clearGuides
     $net setSpecial
@@ -250,8 +371,9 @@ proc eco_hold_nets { } {
     incr points
   }
   puts "ECO: $released held nets with wiring near a changed cell or a marker routed again"
-  puts "ECO: [llength $held] routed nets held as $boxes special shapes ($patches of them\
-    the router's patches), $points access points dropped"
+  puts "ECO: [expr { [llength $held] - $fixed }] routed nets held as $boxes special shapes\
+    ($patches of them the router's patches), $fixed near the nets to route held as FIXED\
+    wiring, $points access points dropped"
 }
 
 # Give the held nets back their own wiring alone, unchanged
@@ -264,7 +386,24 @@ proc eco_release_nets { } {
   set extra 0
   set guides 0
   foreach item $held {
-    lassign $item net wire digest saved
+    lassign $item net wire digest saved copy
+    if { $copy ne "" } {
+      # A net held as FIXED wiring: its copy must come back unchanged
+      set now [$net getWire]
+      if { $now eq "NULL" || [eco_wire_digest $now] ne $copy } {
+        incr changed
+        puts "ECO: held net [$net getName] changed its FIXED wiring in the router"
+      }
+      if { $now ne "NULL" } {
+        odb::dbWire_destroy $now
+      }
+      $wire attach $net
+      if { [eco_wire_digest $wire] ne $digest } {
+        incr changed
+        puts "ECO: held net [$net getName] changed its wiring"
+      }
+      continue
+    }
     $net destroySWires
     $net clearSpecial
     foreach entry $saved {
