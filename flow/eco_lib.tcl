@@ -181,6 +181,42 @@ proc eco_wire_write { net steps type } {
   return $wire
 }
 
+# A routed net's shapes for special wiring (vias and boxes), their extents
+# by layer (a via's on its bottom layer), and the number of patches among them
+proc eco_wire_shapes { wire } {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set shapes {}
+  set extents {}
+  $itr begin $wire
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      if { [$shape isVia] } {
+        set point [$pshape cget -point]
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY]]
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      lappend extents [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  set count 0
+  foreach patch [eco_wire_patches $wire] {
+    lappend shapes [list box {*}$patch]
+    lappend extents $patch
+    incr count
+  }
+  return [list $shapes $extents $count]
+}
+
 proc eco_hold_nets { } {
   global block reroute held release_boxes
   # Index the release areas by 2 um tiles, widened by their margins: a
@@ -210,8 +246,58 @@ proc eco_hold_nets { } {
   # the new cells again in its second round, and repeated the first)
   set release_boxes {}
 
-  # Tiles where the router will lay wires: the route guides of the nets
-  # without wiring, and the release areas, on every layer
+  set held {}
+  set released 0
+  set fixed 0
+  set boxes 0
+  set patches 0
+
+  # First pass: route again every net with wiring in a release area
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [dict size $tiles] == 0 } {
+      continue
+    }
+    lassign [eco_wire_shapes $wire] shapes extents
+    set blocking 0
+    foreach extent $extents {
+      lassign $extent layer x1 y1 x2 y2
+      set name [$layer getName]
+      for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
+        for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
+          if { [dict exists $tiles $i,$j] } {
+            foreach area [dict get $tiles $i,$j] {
+              lassign $area bx1 by1 bx2 by2 names
+              if { $name in $names
+                   && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
+                set blocking 1
+                break
+              }
+            }
+          }
+        }
+      }
+      if { $blocking } {
+        break
+      }
+    }
+    if { $blocking } {
+      odb::dbWire_destroy $wire
+      lappend reroute $net
+      incr released
+    }
+  }
+
+  # Tiles where the router will lay wires, by routing level: the route
+  # guides of every net to route, those freed above included, on the guide's
+  # level and the levels next to it, and the release areas on every level.
+  # In the first run of 5f6d83e only the changed nets' guides counted, and
+  # all 237 corner spacing markers that its check found after round 1 were
+  # on nets freed near the new cells, whose wires had run past special
+  # wiring.
   set near {}
   if { $::env(PKTZ_ECO_HOLD_FIXED) } {
     foreach net $reroute {
@@ -220,26 +306,24 @@ proc eco_hold_nets { } {
       }
       foreach guide [$net getGuides] {
         set box [$guide getBox]
+        set level [[$guide getLayer] getRoutingLevel]
         for {set i [expr { [$box xMin] / $tile }]} {$i <= [$box xMax] / $tile} {incr i} {
           for {set j [expr { [$box yMin] / $tile }]} {$j <= [$box yMax] / $tile} {incr j} {
-            dict set near $i,$j 1
+            foreach l [list [expr { $level - 1 }] $level [expr { $level + 1 }]] {
+              dict set near $i,$j,$l 1
+            }
           }
         }
       }
     }
     foreach key [dict keys $tiles] {
-      dict set near $key 1
+      foreach l {1 2 3 4 5 6 7 8 9} {
+        dict set near $key,$l 1
+      }
     }
   }
 
-  set held {}
-  set released 0
-  set fixed 0
-  set boxes 0
-  set patches 0
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
+  # Second pass: hold every other routed net
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
@@ -248,62 +332,8 @@ proc eco_hold_nets { } {
     if { $wire eq "NULL" } {
       continue
     }
-    set shapes {}
-    set extents {}
-    $itr begin $wire
-    while { [$itr getNextPath $path] } {
-      while { [$itr getNextShape $pshape] } {
-        set shape [$pshape cget -shape]
-        if { [$shape isVia] } {
-          set point [$pshape cget -point]
-          set via [$shape getTechVia]
-          if { $via eq "NULL" } {
-            set via [$shape getVia]
-          }
-          lappend shapes [list via $via [$point getX] [$point getY]]
-          set layer [$via getBottomLayer]
-        } else {
-          set layer [$shape getTechLayer]
-          lappend shapes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        lappend extents [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-    foreach patch [eco_wire_patches $wire] {
-      lappend shapes [list box {*}$patch]
-      lappend extents $patch
-      incr patches
-    }
-    set blocking 0
-    if { [dict size $tiles] > 0 } {
-      foreach extent $extents {
-        lassign $extent layer x1 y1 x2 y2
-        set name [$layer getName]
-        for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$blocking} {incr i} {
-          for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$blocking} {incr j} {
-            if { [dict exists $tiles $i,$j] } {
-              foreach area [dict get $tiles $i,$j] {
-                lassign $area bx1 by1 bx2 by2 names
-                if { $name in $names
-                     && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1 } {
-                  set blocking 1
-                  break
-                }
-              }
-            }
-          }
-        }
-        if { $blocking } {
-          break
-        }
-      }
-    }
-    if { $blocking } {
-      odb::dbWire_destroy $wire
-      lappend reroute $net
-      incr released
-      continue
-    }
+    lassign [eco_wire_shapes $wire] shapes extents count
+    incr patches $count
     # A held net with wiring in a tile where the router will work stays an
     # ordinary net, with a copy of its wiring marked FIXED, which the router
     # keeps as it is and checks its new wires against with every rule. The
@@ -316,9 +346,10 @@ proc eco_hold_nets { } {
     if { [dict size $near] > 0 } {
       foreach extent $extents {
         lassign $extent layer x1 y1 x2 y2
+        set level [$layer getRoutingLevel]
         for {set i [expr { $x1 / $tile }]} {$i <= $x2 / $tile && !$is_near} {incr i} {
           for {set j [expr { $y1 / $tile }]} {$j <= $y2 / $tile && !$is_near} {incr j} {
-            if { [dict exists $near $i,$j] } {
+            if { [dict exists $near $i,$j,$level] } {
               set is_near 1
             }
           }
