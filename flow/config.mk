@@ -150,8 +150,9 @@ export PKTZ_ECO               = 1
 # unrouted: run r19's rounds 2 to 5 left 862 of the 3,227 nets routed here
 # without wiring. Held nets now get their guides back with their wiring, and
 # a round stops on a net to route without guides or left without wiring.
-# Round 1 routes the changed nets (26.5 minutes in run r19); later rounds
-# route the few nets of the last markers and take minutes each.
+# Six rounds with every held net special (run r20) did not converge (550,
+# 368 and 478 checker markers on the nets routed here); with the nets near
+# the router FIXED, round 1 took 64.5 minutes (run r21).
 export PKTZ_ECO_ROUTE_ROUNDS  = 6
 # Held nets with wiring where the router will work (the route guides of the
 # nets to route, and the release areas) stay ordinary nets with FIXED wiring,
