@@ -1,7 +1,8 @@
 # Repair after routing: one round of detailed routing
 # Routes the nets of the stage that have no wiring, and the nets that the
-# last round or check sent back, with every other routed net held as fixed
-# special wiring (eco_hold_nets). Writes the block back to 5_4_eco_work.odb,
+# last round or check sent back, with every other routed net held: as FIXED
+# wiring where the router will work, as special wiring elsewhere
+# (eco_hold_nets). Writes the block back to 5_4_eco_work.odb,
 # the router's count to 5_4_eco_router.status, and the nets and areas of its
 # markers to the stage's state for the next round.
 set round $::env(PKTZ_ECO_ROUND)
