@@ -157,6 +157,17 @@ On the worst path the launch register's clock arrives at 257.8 ps and the
 capture register's at 364.0 ps: 106 ps of skew between the ingress and the
 bank's gated registers, which the hold repair before routing covered with
 its 10 ps margin on the global route's estimate and the routed wiring did
-not. Fixing this skew where the tree is built would leave the routed block
-without hold misses and the repair without work; that needs a new clock
-tree and route (about 3.5 hours) and was not run.
+not. The capture clock's last step, from the gated tree's buffer
+``clkbuf_2_1_0_g_bank[7].u_slice.g_back[1].u_gate.gated_clk`` (at 150.7,
+117.7 um) to the leaf copy ``clkbuf_leaf_split_144`` (at 108.2, 169.3 um),
+takes 107.8 ps at FF: that buffer's net has 195.4 um of routed wire to seven
+loads, five of them leaf copies made by the clock tree stage's leaf split
+(flow/clock_util.tcl), which feeds each copy from the split leaf's own input
+net and places it among its sinks, so the parent net stretches to every
+copy. The leaf copy's own net is 14.5 um to five registers. Shortening such
+parent nets where the tree is built (a copy fed near its parent, or a
+buffer on the long parent net, then the tree balanced again) would take the
+skew, and with it the routed block's hold misses, at their cause; that
+needs a new clock tree, global route and route (about 3.5 hours) and was
+not run. Read with OpenROAD on 5_2_route.odb and the repair's extraction,
+under the flow constraints at FF.
