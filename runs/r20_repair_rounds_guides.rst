@@ -170,4 +170,19 @@ buffer on the long parent net, then the tree balanced again) would take the
 skew, and with it the routed block's hold misses, at their cause; that
 needs a new clock tree, global route and route (about 3.5 hours) and was
 not run. Read with OpenROAD on 5_2_route.odb and the repair's extraction,
-under the flow constraints at FF.
+under the flow constraints at FF. On r16's clock tree database (placement
+estimate, FF) the same two steps take 51.4 and 83.3 ps (routed: 107.8 and
+104.3 ps), and the capture clock of the worst path comes 27 ps after the
+launch clock instead of 106 ps: the routed wiring of these long clock nets
+adds most of the skew.
+
+One trial at the clock tree stage, in a separate build folder from r16's
+placement, buffered every clock net above the leaves longer than 60 um
+after the leaf drivers had moved (``repair_clock_nets -max_wire_length
+60``, 93 buffers on 62 nets; the scan reorder's clock-root walk had to
+follow deeper trees, 16 levels to 64). It made the tree worse on the
+placement estimate: gated registers at SS from 392.9 to 518.8 ps (r16:
+376.1 to 468.3 ps), ungated from 408.6 to 470.1 ps (r16: 386.5 to 445.5),
+and 3,195 hold buffers at the clock tree's repair (r16: 2,700). It was
+stopped there and not kept; a fix must balance the copies it moves away
+from their parent, not only buffer the long nets.
