@@ -113,7 +113,7 @@ Round  Nets without wiring (near;   Router      Peak     Router markers  Checker
        FIXED)                       time                                 nets routed here
 =====  ===========================  ==========  =======  ==============  ==================
 1      320 (2,362; 11,918 FIXED)    64.5 min    28.7 GB  12              336 of 1,239
-2      443 (112; 62,047)            running     --       --              --
+2      443 (112; 62,047)            95.2 min    32.3 GB  0               69 of 973
 =====  ===========================  ==========  =======  ==============  ==================
 
 The router's first pass counted 7,432 violations (4,549 with every held net
@@ -130,9 +130,14 @@ guide's routing level and the levels next to it; on r20's block and state
 not run with the router.
 
 Round 2 held 62,047 nets as FIXED, since the guides of its 443 nets cross
-much of the block, and its router's first pass ran at about a tenth of the
-block a few minutes; the round was still running when this record was
-written.
+much of the block; its router counted 3,910 violations after its first pass
+and none after its last, and the check (5.8 minutes) found 69 markers on
+nets routed here, against 336 after round 1: 37 end-of-line keep-out, 10
+plain spacing, 4 end-of-line spacing and 2 minimum width markers that name a
+single net, 5 corner spacing and 1 end-of-line keep-out marker between two
+nets. The single-net kinds, whose other shape is no net's wiring, are now
+most of what is left; they were not read shape by shape. Round 3 was
+stopped at its start for the end of the session, so r21 has no final block.
 
 ``make check-eco-bad`` (5f6d83e, on r20's block and state): with one net to
 route stripped of its wiring and guides the round stopped before the router

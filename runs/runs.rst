@@ -23,7 +23,7 @@ r17    e8099a2   signoff  +53.4 ps    0           +2.9 ps     0         0       
 r18    e1c2adf   signoff  +53.4 ps    0           +2.9 ps     0         0         88,232      repair, own extraction
 r19    4c2866c   eco      +53.4 ps    0           +10.1 ps    n/a       535       88,232      repair in rounds
 r20    69dce71   signoff  +53.7 ps    0           +9.3 ps     n/a       478       88,232      guides kept
-r21    5f6d83e   eco      +53.4 ps    0           +10.1 ps    n/a       336       88,232      FIXED held nets
+r21    5f6d83e   eco      +53.4 ps    0           +10.1 ps    n/a       69        88,232      FIXED held nets
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -43,7 +43,7 @@ from its sign-off's timing reports, which was stopped before routing and
 DRC (worst hold at FF), and its DRC column is the router's checker after
 round 6 on the nets routed again; run r21 is the repair stage alone, its
 slack the repair's own estimate and its DRC column the checker after its
-first round (r20_repair_rounds_guides.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+second round, on the nets routed again (r20_repair_rounds_guides.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
