@@ -48,7 +48,7 @@ read shape by shape in 5_4_eco_work.odb after round 4): the router keeps
 its new wires clear of held special wiring by plain spacing, but not by
 corner spacing (ASAP7 M2 and M3: 20 nm between convex corners).
 
-Its sign-off was stopped by hand for memory while run r21's first round ran
+Its sign-off was stopped for memory while run r21's first round ran
 beside it (107 MB free at one point). By then these checks had passed: lock, size, placement, grid,
 structure, design, equiv, macros, crossings, lvs, bench, coverage, power,
 parasitics, electrical, slack (36 of 36, both modes, every corner),
@@ -137,7 +137,7 @@ plain spacing, 4 end-of-line spacing and 2 minimum width markers that name a
 single net, 5 corner spacing and 1 end-of-line keep-out marker between two
 nets. The single-net kinds, whose other shape is no net's wiring, are now
 most of what is left; they were not read shape by shape. Round 3 was
-stopped at its start for the end of the session, so r21 has no final block.
+stopped at its start for lack of time, so r21 has no final block.
 
 ``make check-eco-bad`` (5f6d83e, on r20's block and state): with one net to
 route stripped of its wiring and guides the round stopped before the router
