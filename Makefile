@@ -58,8 +58,12 @@ cts: place
 grt: cts
 	$(STAGE) grt $(FLOW_MAKE)
 
+# The router alone runs at twelve threads: at eight it took 2 h 35 min and
+# 30.8 GB in run r16, and nothing else runs beside it.
+ROUTE_THREADS = 12
+
 route: grt
-	$(STAGE) route $(FLOW_MAKE)
+	$(STAGE) route $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS)
 
 eco: route
 	$(STAGE) eco $(FLOW_MAKE)
@@ -90,6 +94,9 @@ do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_THREADS)
 	rm -f $(FLOW_RESULTS)/5_4_eco_router.status $(FLOW_RESULTS)/5_4_eco_check.status
 	@test -n "$(ECO_ROUNDS)" || { echo "do-eco: PKTZ_ECO_ROUTE_ROUNDS is not set"; exit 1; }
+	if [ -f $(FLOW_RESULTS)/5_4_eco_pass ]; then \
+	  echo "do-eco: nothing to route ($$(cat $(FLOW_RESULTS)/5_4_eco_pass))"; \
+	else \
 	round=1; while :; do \
 	  PKTZ_ECO_ROUND=$$round $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_round$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
@@ -100,8 +107,9 @@ do-eco:
 	  if [ "$$router" = 0 ] && [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "do-eco: markers left after $$round rounds"; break; fi; \
 	  round=$$((round + 1)); \
-	done
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS)
+	done; \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS) || exit 1; \
+	fi
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
 
 # Bad cases for the round's own checks: a net to route without guides, and

@@ -315,3 +315,94 @@ proc pktz_move_leaf_drivers {distance} {
   }
   puts "Clock tree: $moved leaf drivers moved to their registers"
 }
+
+# First cell above a clock net that is not a buffer: its clock gate, or the port
+proc pktz_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "cell [$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hang each far leaf driver on a nearer net of its own tree
+# A leaf copy or a moved leaf driver stays on the net that fed the leaf
+# before, however far away that net's driver is. In run r16 the far copy of
+# a gated bank 7 leaf sat 107.8 ps after its parent net's driver on the
+# routed block, against about 25 ps for the tree's other leaves, and its
+# registers missed hold at FF by up to 20.5 ps. A leaf driver whose input
+# lies more than the given reach from its parent net's driver is hung on the
+# net of the same tree (below the same clock gate, or the same port, through
+# buffers alone) whose driver is nearest, among the nets that feed buffers
+# and whose driver's clock arrives within the given tolerance of the old
+# parent's at the slow corner, if that driver is nearer by the given gain.
+proc pktz_rehang_leaf_drivers {reach gain tolerance} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  # Nets that feed buffers, by tree, with their driver's place and arrival
+  set feeds [dict create]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffers 0
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} { incr buffers }
+      if {[pktz_is_flop $master]} { incr flops }
+    }
+    set source [$driver getInst]
+    if {$buffers} {
+      set root [pktz_tree_root $net]
+      if {$root eq ""} continue
+      set arrival [pktz_clock_arrival "[$source getName]/[[$driver getMTerm] getName]" slow]
+      if {$arrival eq ""} continue
+      dict lappend feeds $root [list $net {*}[pktz_pin_center $driver] $arrival]
+    } elseif {$flops && [string match BUF* [[$source getMaster] getName]]} {
+      lappend leaves $source
+    }
+  }
+  set hung 0
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    if {$parent eq "NULL"} continue
+    set root [pktz_tree_root $parent]
+    if {$root eq "" || ![dict exists $feeds $root]} continue
+    lassign [pktz_pin_center $input] lx ly
+    set own ""
+    foreach entry [dict get $feeds $root] {
+      if {[lindex $entry 0] eq $parent} { set own $entry }
+    }
+    if {$own eq ""} continue
+    lassign $own - px py parrival
+    set distance [expr {abs($px - $lx) + abs($py - $ly)}]
+    if {$distance <= $reach} continue
+    set best ""
+    set best_distance $distance
+    foreach entry [dict get $feeds $root] {
+      lassign $entry net x y arrival
+      if {$net eq $parent || abs($arrival - $parrival) > $tolerance} continue
+      set d [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$d < $best_distance} {
+        set best $entry
+        set best_distance $d
+      }
+    }
+    if {$best eq "" || $best_distance + $gain > $distance} continue
+    $input disconnect
+    $input connect [lindex $best 0]
+    incr hung
+    puts [format "Clock tree: %s from %s (%.1f um, %.1f ps) to %s (%.1f um, %.1f ps)" [$leaf getName] \
+      [$parent getName] [pktz_um $distance] $parrival [[lindex $best 0] getName] [pktz_um $best_distance] [lindex $best 3]]
+  }
+  puts "Clock tree: [llength $leaves] leaf drivers, $hung hung on a nearer net of their tree"
+}

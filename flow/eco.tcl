@@ -2,10 +2,20 @@
 
 # Pass the routed and filled block on when the ECO is off
 # The rounds, checks and final session then do nothing.
-if { !$::env(PKTZ_ECO) } {
+# The file 5_4_eco_pass tells the Makefile's rounds that there is nothing
+# to route.
+set pass_file $::env(RESULTS_DIR)/5_4_eco_pass
+file delete -force $pass_file
+proc eco_pass_on { reason } {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
-  puts "ECO: off, 5_3_fillcell.odb passed on unchanged"
+  set f [open $::env(RESULTS_DIR)/5_4_eco_pass w]
+  puts $f $reason
+  close $f
+  puts "ECO: $reason, 5_3_fillcell.odb passed on unchanged"
   exit
+}
+if { !$::env(PKTZ_ECO) } {
+  eco_pass_on "off"
 }
 
 # Read the router's database and the flow constraints
@@ -52,6 +62,21 @@ foreach corner $::env(CORNERS) {
 }
 eco_progress "read the routed block's extraction"
 eco_report "before repair"
+
+# Pass the routed block on when it meets the flow constraints
+# The repair's margins would otherwise add cells on paths that pass, and
+# every added cell sends nets back to the router. Run r16's extraction read
+# here gave the same worst hold at FF as sign-off's (-20.55 against
+# -20.5 ps).
+set met [expr { [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 }]
+foreach corner $::env(CORNERS) {
+  if { [sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0 } {
+    set met 0
+  }
+}
+if { $met } {
+  eco_pass_on "no violation on the routed block's extraction"
+}
 
 # Take out the fillers
 remove_fillers
