@@ -106,15 +106,6 @@ export PKTZ_CLOCK_LEAF_SLEW   = 45
 export PKTZ_CLOCK_LEAF_SPAN   = 25
 export PKTZ_CLOCK_LEAF_SPREAD = 60
 export PKTZ_CLOCK_LEAF_REACH  = 20
-# A leaf driver more than PKTZ_CLOCK_REHANG_REACH um from its parent net's
-# driver moves to the nearest net of its own tree whose driver is at least
-# PKTZ_CLOCK_REHANG_GAIN um nearer and within PKTZ_CLOCK_REHANG_TOLERANCE ps
-# of the old one's arrival (flow/clock_util.tcl). On run r16's clock tree
-# database 20 leaf drivers move, the far copy behind its bank 7 hold misses
-# from 94.5 to 61.1 um.
-export PKTZ_CLOCK_REHANG_REACH     = 40
-export PKTZ_CLOCK_REHANG_GAIN      = 20
-export PKTZ_CLOCK_REHANG_TOLERANCE = 10
 export PKTZ_SCAN_END_WINDOW   = 8
 export PKTZ_SRAM_CLOCK_PASSES = 6
 export PKTZ_SRAM_CLOCK_LEAD   = 10

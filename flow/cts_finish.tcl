@@ -140,12 +140,6 @@ pktz_move_leaf_drivers [pktz_dbu $::env(PKTZ_CLOCK_LEAF_REACH)]
 estimate_parasitics -placement
 pktz_clock_summary
 
-# Hang the far leaf drivers on a nearer net of their tree
-pktz_rehang_leaf_drivers [pktz_dbu $::env(PKTZ_CLOCK_REHANG_REACH)] [pktz_dbu $::env(PKTZ_CLOCK_REHANG_GAIN)] \
-  $::env(PKTZ_CLOCK_REHANG_TOLERANCE)
-estimate_parasitics -placement
-pktz_clock_summary
-
 # Clock each SRAM no later than its input registers
 # Run r11 missed hold at the fast corner on 14 write data inputs of bank 12,
 # whose macro was clocked after the registers that feed it. The macro's
