@@ -130,9 +130,13 @@ export PKTZ_GRT_CAP_MARGIN    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(PKTZ_FLOW)/global_route_report.tcl
 # Early clock derate and hold margin of the last hold repair after global
 # routing (flow/global_route_report.tcl); the constraints' own early derate
-# is 0.95, and 0.836 is 0.95 x 0.88.
+# is 0.95, and 0.836 is 0.95 x 0.88. On run r16's worst path the derate
+# took 3.9 ps more off the launch clock than routing did, while the routed
+# capture clock came 3.7 ps later and the data 4.2 ps sooner than the
+# estimate: the routed slack was 4 ps under the derated one, so the margin
+# is 10 ps.
 export PKTZ_GRT_HOLD_CLOCK_DERATE  = 0.836
-export PKTZ_GRT_DERATED_HOLD_MARGIN = 5
+export PKTZ_GRT_DERATED_HOLD_MARGIN = 10
 
 # Detailed route: to convergence, then antenna repair
 # Passes 0 to 2 of the router rip up every net and took about 70 minutes each
