@@ -24,6 +24,8 @@ r18    e1c2adf   signoff  +53.4 ps    0           +2.9 ps     0         0       
 r19    4c2866c   eco      +53.4 ps    0           +10.1 ps    n/a       535       88,232      repair in rounds
 r20    69dce71   signoff  +53.7 ps    0           +9.3 ps     n/a       478       88,232      guides kept
 r21    5f6d83e   eco      +53.4 ps    0           +10.1 ps    n/a       69        88,232      FIXED held nets
+r22    69d6571   grt      not timed   not timed   not timed   GRT-0116  not run   not read    leaf rehang, stopped
+r23    d2fb9ea   route    +41.3 ps    0           +6.5 ps     0         0         not read    derated hold repair
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -43,7 +45,12 @@ from its sign-off's timing reports, which was stopped before routing and
 DRC (worst hold at FF), and its DRC column is the router's checker after
 round 6 on the nets routed again; run r21 is the repair stage alone, its
 slack the repair's own estimate and its DRC column the checker after its
-second round, on the nets routed again (r20_repair_rounds_guides.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+second round, on the nets routed again (r20_repair_rounds_guides.rst). Run r22 stopped in its global route stage, whose incremental route after
+the slew repair ended in congestion (GRT-0116). Run r23's slack is the
+repair stage's reading of the routed block's extraction under the flow
+constraints, before its repair (worst hold at FF), and its DRC column the
+router's count after its last pass; its repair, final block and sign-off
+had not finished when it was recorded (r23_hold_under_clock_derate.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
