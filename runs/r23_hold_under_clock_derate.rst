@@ -160,7 +160,11 @@ wires cost it. One data pin is over the 320 ps slew limit at SS: ``_126075_/A``
 at 328.57 ps. The repair stage therefore did not pass the block on: its
 slew repair (5% margin) left that pin as it was, and its hold repair, to
 its 10 ps margin, added 6 hold buffers (FF hold +10.91 ps on its estimate),
-so 12 nets went to its router round 1, with the other nets held. Why the
-slew repair left the pin was not read. The round was still running when
+so 12 nets went to its router round 1, with the other nets held. The pin's net
+(``net13898``) runs 92 um along one row, from a BUFx2 that placement's
+repair added (``place13899``, x = 65.3 um) to the INVx1 ``_126075_`` (x =
+157.2 um) and nothing else (read from 5_2_route.odb); why neither the
+global route stage's slew repairs nor this one buffered or sized it was not
+read. The round was still running when
 this record was written, so r23 has no final block and no sign-off yet:
 the finish, views and sign-off stages run next from the stage manifests.
