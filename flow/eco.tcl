@@ -51,6 +51,102 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+# List the pins over their slew limit at any corner
+# Read from report_check_types; a line of another form stops the stage.
+proc eco_slew_pins { } {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if { $line eq "" || [string match "max slew*" $line]
+           || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line] } {
+        continue
+      }
+      if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+        error "ECO: unparsed slew report line: $line"
+      }
+      if { $pin ni $pins } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Size up the driver of each pin still over its slew limit
+# repair_design judges a net that it would buffer by placement estimates,
+# so a routed net whose extracted wire makes the slew (run r23: a BUFx2
+# driving one inverter 92 um away, 328.6 ps against 320 at SS) can pass
+# it untouched. The driver takes the smallest cell of its family and Vt
+# that clears the pin on the extracted wire; its wires are routed again.
+proc eco_size_slew_drivers { } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach pin [eco_slew_pins] {
+    set slash [string last "/" $pin]
+    set load [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $load eq "NULL" } {
+      error "ECO: no instance for slew pin $pin"
+    }
+    set iterm [$load findITerm [string range $pin [expr { $slash + 1 }] end]]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach it [$net getITerms] {
+      if { [$it isOutputSignal] } {
+        set driver [$it getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      puts "ECO: slew pin $pin has no cell driver, left to the repair"
+      continue
+    }
+    set master [$driver getMaster]
+    set name [$master getName]
+    if { ![regexp {^(.*)x(p?[0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $name -> family drive kind vt] } {
+      puts "ECO: slew pin $pin: driver $name is not sized by family, left"
+      continue
+    }
+    set ports [lsort [lmap m [$master getMTerms] { $m getName }]]
+    set candidates {}
+    foreach lib [$db getLibs] {
+      foreach m [$lib getMasters] {
+        set mname [$m getName]
+        if { ![regexp {^(.*)x(p?[0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $mname -> f2 d2 k2 v2]
+             || $f2 ne $family || $v2 ne $vt
+             || [$m getWidth] < [$master getWidth] || $mname eq $name
+             || [lsort [lmap t [$m getMTerms] { $t getName }]] ne $ports } {
+          continue
+        }
+        set banned 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if { [string match $pattern $mname] } {
+            set banned 1
+          }
+        }
+        if { !$banned } {
+          lappend candidates [list [$m getWidth] $mname $m]
+        }
+      }
+    }
+    set fixed 0
+    foreach c [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+      $driver swapMaster [lindex $c 2]
+      if { $pin ni [eco_slew_pins] } {
+        puts "ECO: slew pin $pin: driver [$driver getName] $name sized to [lindex $c 1]"
+        set fixed 1
+        break
+      }
+    }
+    if { !$fixed } {
+      $driver swapMaster $master
+      puts "ECO: slew pin $pin: no size of driver [$driver getName] $name clears it, left"
+    }
+  }
+}
+
 # Read the routed wires' extraction into each corner
 # flow/eco_extract.tcl wrote it in a session of its own, so this block's
 # wiring stays as the router wrote it. Nets that the repair changes fall
@@ -100,6 +196,7 @@ set ::env(HOLD_SLACK_MARGIN) $::env(PKTZ_HOLD_MARGIN)
 set ::env(SLEW_MARGIN) $::env(PKTZ_ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(PKTZ_GRT_CAP_MARGIN)
 repair_design_helper
+eco_size_slew_drivers
 repair_timing_helper -setup
 repair_timing_helper -hold
 eco_progress "repaired"
