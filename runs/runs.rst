@@ -26,6 +26,8 @@ r20    69dce71   signoff  +53.7 ps    0           +9.3 ps     n/a       478     
 r21    5f6d83e   eco      +53.4 ps    0           +10.1 ps    n/a       69        88,232      FIXED held nets
 r22    69d6571   grt      not timed   not timed   not timed   GRT-0116  not run   not read    leaf rehang, stopped
 r23    d2fb9ea   route    +41.3 ps    0           +6.5 ps     0         0         not read    derated hold repair
+r24    8c62058   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      slew driver sized
+r25    f1ec408   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      SIGNOFF PASS
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -50,7 +52,13 @@ the slew repair ended in congestion (GRT-0116). Run r23's slack is the
 repair stage's reading of the routed block's extraction under the flow
 constraints, before its repair (worst hold at FF), and its DRC column the
 router's count after its last pass; its repair, final block and sign-off
-had not finished when it was recorded (r23_hold_under_clock_derate.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+had not finished when it was recorded (r23_hold_under_clock_derate.rst). Run r24 is r23's routed block through the repair stage (one slew
+driver sized, 6 buffers), final stage, views and sign-off, which failed
+only because r18's 17 pending rows had nothing left under them; run r25 is
+sign-off alone on the same blocks with the pending list empty, and gave
+SIGNOFF PASS. Their slack is sign-off's (worst hold at FF), their DRC
+column sign-off's routing and DRC markers, and their cell count the own
+final check's (r25_signoff_pass.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
