@@ -25,10 +25,12 @@ STAGE = python3 scripts/stages.py --views $(VIEWS)
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad stages-dry
 
 # Say which stages would run, without running any
-# A stage after one that would run runs too, whatever it says here.
+# A stage after one that would run runs too, whatever it says here. The
+# router's thread count is passed as the route target passes it.
 stages-dry:
 	@for stage in synth floorplan place cts grt route eco finish views; do \
-	  $(STAGE) --dry $$stage $(FLOW_MAKE) || exit 1; done
+	  extra=""; if [ $$stage = route ]; then extra="NUM_CORES=$(ROUTE_THREADS)"; fi; \
+	  $(STAGE) --dry $$stage $(FLOW_MAKE) $$extra || exit 1; done
 
 synth:
 	$(STAGE) synth $(FLOW_MAKE)
@@ -111,6 +113,12 @@ do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS) || exit 1; \
 	fi
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+
+# The repair stage's slew report reader: a good report gives its pin, a
+# line of another form stops it (stubbed report, no design).
+.PHONY: check-eco-slew-parse
+check-eco-slew-parse:
+	openroad -no_splash -exit tests/eco/slew_parse.tcl
 
 # Bad cases for the round's own checks: a net to route without guides, and
 # a net that the router leaves without wiring (scripts/eco_bad.tcl); each

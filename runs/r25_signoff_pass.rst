@@ -38,8 +38,11 @@ extracted wire. Its log in r24::
     ECO: 0 slew and 0 capacitance violations
     ECO: 14 nets to route again
 
-The stage's step has not been seen to fail on a bad report line; its
-failure path is the ``error`` on an unparsed line, not exercised.
+``make check-eco-slew-parse`` (tests/eco/slew_parse.tcl, also a CI step)
+takes the reader from flow/eco.tcl, feeds it a stubbed report, and expects
+the violating pin from a good report and a stop on a line of another form;
+with the stop replaced by a skip in a scratch copy of flow/eco.tcl, the
+test failed ("a report with a line of another form passed").
 
 Run r24's stages
 ----------------
