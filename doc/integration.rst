@@ -34,12 +34,8 @@ and never to a value that another node on the same ring uses.
 Boundary figures
 ----------------
 
-The figures in this section come from run r18 (commit e1c2adf), which is
-**not signed off**: its timing, clocks, drop and LVS pass at every corner,
-and sign-off found spacing markers between wires that the repair after
-routing laid and the wires beside them, inside the block and not at its
-boundary. Take them as the current estimate until a signed-off run
-replaces them.
+The figures in this section come from run r25 (commit f1ec408), the
+first outline's SIGNOFF PASS. The narrow outline's are not measured yet.
 
 Port budgets count from each clock's mean arrival at the block's registers.
 The neighbor must meet the budgets below at its side of each port.
@@ -61,9 +57,9 @@ spread of the port registers around it:
 ==========  =========  =========  =========  ==========================
 Clock       SS         TT         FF         Port registers off the mean
 ==========  =========  =========  =========  ==========================
-core_clk    405.9 ps   308.3 ps   253.6 ps   39.6 ps at SS (limit 47.05)
-fab_clk     193.4 ps   151.4 ps   128.1 ps   6.6 ps at SS
-ring_clk    91.4 ps    68.5 ps    55.4 ps    4.4 ps at SS
+core_clk    404.6 ps   307.2 ps   252.6 ps   38.9 ps at SS (limit 47.05)
+fab_clk     193.4 ps   151.5 ps   128.2 ps   5.8 ps at SS
+ring_clk    91.4 ps    68.4 ps    55.4 ps    4.4 ps at SS
 ==========  =========  =========  =========  ==========================
 
 The through-bus is registered twice on ``fab_clk`` inside the block, so
