@@ -223,7 +223,7 @@ check-final-bad: finish
 
 # Full sign-off of the routed block, with the project's own checks
 signoff: views
-	bash scripts/signoff.sh
+	REVISION=pktz bash scripts/signoff.sh
 
 # Narrow outline on the first outline's netlist
 # Each narrow-STAGE target runs STAGE again with the narrow settings and build
@@ -254,6 +254,12 @@ NARROW_CHECKS = $(addprefix narrow-,check-floorplan check-floorplan-bad check-fi
 $(NARROW_CHECKS): narrow-netlist
 	$(MAKE) --no-print-directory FLOW_CONFIG=$(CURDIR)/flow/narrow.mk FLOW_WORK=$(NARROW_WORK) \
 	  REVISION=pktz_narrow SYNTH_STAT=$(FLOW_WORK)/reports/asap7/pktz/base/synth_stat.txt $(@:narrow-%=%)
+
+# Full sign-off of the narrow block, with its own checks and the comparison
+# of the two routed blocks
+.PHONY: narrow-signoff
+narrow-signoff: narrow-views
+	REVISION=pktz_narrow bash scripts/signoff.sh
 
 # Compare the outline, pins and macros of the two routed blocks
 CHECK_NARROW = PKTZ_FIRST_ODB=$(FLOW_RESULTS)/6_final.odb PKTZ_NARROW_ODB=$(NARROW_RESULTS)/6_final.odb \

@@ -1,9 +1,25 @@
 #!/bin/bash
-# Full sign-off of the routed block
+# Full sign-off of a revision's routed block
+# REVISION is pktz (the first outline, the default) or pktz_narrow.
 
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_own
-final=build/flow/results/asap7/pktz/base/6_final.odb
+revision=${REVISION:-pktz}
+case $revision in
+  pktz)
+    final=build/flow/results/asap7/pktz/base/6_final.odb
+    prefix=""
+    ;;
+  pktz_narrow)
+    final=build/narrow/results/asap7/pktz/base/6_final.odb
+    prefix="narrow-"
+    ;;
+  *)
+    echo "signoff: unknown revision $revision"
+    exit 1
+    ;;
+esac
+own=build/signoff_own/$revision
+mkdir -p "$own"
 passed=0
 failed=0
 failures=""
@@ -12,7 +28,7 @@ failures=""
 step() {
   local name=$1
   shift
-  local log=build/signoff_own/$name.log
+  local log=$own/$name.log
   local start=$SECONDS
   echo "signoff: $name: $*"
   if "$@" > "$log" 2>&1; then
@@ -27,27 +43,31 @@ step() {
 }
 
 # Own checks of the targets that the command does not measure
-step check_final make check-final
-step check_final_bad make check-final-bad
-step scan_shift make scan-shift SCAN_ODB=$final SCAN_WORK=build/dft/scan_final
-step scan_shift_bad make scan-shift-bad SCAN_ODB=$final SCAN_WORK=build/dft/scan_final
+step check_final make ${prefix}check-final
+step check_final_bad make ${prefix}check-final-bad
+step scan_shift make scan-shift SCAN_ODB=$final SCAN_WORK=build/dft/${revision}_scan_final
+step scan_shift_bad make scan-shift-bad SCAN_ODB=$final SCAN_WORK=build/dft/${revision}_scan_final
 step four_state make four-state
 step four_state_bad make four-state-bad
+if [ "$revision" = pktz_narrow ]; then
+  step check_narrow make check-narrow
+  step check_narrow_bad make check-narrow-bad
+fi
 
 # Run every check of the command in both modes
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
-command=(signoff run signoff/pktz.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_FLAGS:-} --out build/signoff/pktz)
+command=(signoff run signoff/$revision.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_FLAGS:-} --out build/signoff/$revision)
 echo "signoff: ${command[*]}"
-"${command[@]}" 2>&1 | tee build/signoff_own/signoff.log
+"${command[@]}" 2>&1 | tee $own/signoff.log
 status=${PIPESTATUS[0]}
-verdict=$(grep -E '^SIGNOFF ' build/signoff_own/signoff.log | tail -n 1)
+verdict=$(grep -E '^SIGNOFF ' $own/signoff.log | tail -n 1)
 
 # Read back the hand-off views beside this run's figures
-step handoff_check make handoff-check
-step handoff_check_bad make handoff-check-bad
+step handoff_check make handoff-check REVISION=$revision
+step handoff_check_bad make handoff-check-bad REVISION=$revision
 
-echo "signoff: own checks $passed passed, $failed failed${failures:+ (failed:$failures)}"
-echo "signoff: command verdict: ${verdict:-none}"
+echo "signoff: $revision: own checks $passed passed, $failed failed${failures:+ (failed:$failures)}"
+echo "signoff: $revision: command verdict: ${verdict:-none}"
 if [ "$failed" -ne 0 ] || [ -z "$verdict" ]; then
   exit 1
 fi
