@@ -203,6 +203,29 @@ handoff-check: handoff-kit
 handoff-check-bad: handoff-kit
 	bash scripts/handoff_check_bad.sh $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_BLOCK) "$(HANDOFF_MODES)"
 
+# Pin summary of both revisions for the integration notes
+# doc/pins.rst is generated from the two hand-off pin tables and committed;
+# PINS_FROM_PKTZ and PINS_FROM_NARROW name the run and commit of each.
+.PHONY: pin-summary check-pin-summary
+pin-summary:
+	@test -n "$(PINS_FROM_PKTZ)" -a -n "$(PINS_FROM_NARROW)" || \
+	  { echo "pin-summary: set PINS_FROM_PKTZ and PINS_FROM_NARROW"; exit 1; }
+	python3 scripts/pin_summary.py doc/pins.rst \
+	  "pktz=build/handoff/pktz/pktz_pins.csv=$(PINS_FROM_PKTZ)" \
+	  "pktz_narrow=build/handoff/pktz_narrow/pktz_pins.csv=$(PINS_FROM_NARROW)"
+
+# The summary of a small table gives its bus row; a bit on another side fails.
+check-pin-summary:
+	mkdir -p build/pins_test
+	python3 scripts/pin_summary.py build/pins_test/good.rst "test=tests/pins/good.csv=the test table"
+	grep -q '^``fbus_n_data``  *3  *input  *north  *M5, M7  *x = 90.000 to 90.384  *0.192' build/pins_test/good.rst
+	@if python3 scripts/pin_summary.py build/pins_test/bad.rst "test=tests/pins/bad_side.csv=a bad table" \
+	  2> build/pins_test/bad.err; \
+	then echo "check-pin-summary: a bus on two sides passed"; exit 1; \
+	elif ! grep -q "lies on sides" build/pins_test/bad.err; \
+	then echo "check-pin-summary: the bad table failed, but not on its sides"; exit 1; \
+	else echo "check-pin-summary: a bus on two sides failed as expected"; fi
+
 # Outline, pin, scan, threshold and size checks of the routed block
 .PHONY: check-final check-final-bad signoff
 
