@@ -79,6 +79,7 @@ views: finish
 # Repair on the routed block
 # Its result replaces 5_route.odb, which the final stage reads.
 ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pktz/base
 ECO_THREADS = 8
 
 # Each round of the router and each check runs in a session of its own
@@ -88,7 +89,9 @@ ECO_THREADS = 8
 # every round, so that the nets of its markers go to the next round with
 # the router's own: in the first run of 69dce71 a round that left a few
 # router markers (15, then 10) had no check, and every other round was one
-# of a few nets.
+# of a few nets. The rounds also end when the router left no violation and
+# the checker's report equals the last round's byte for byte: in run r24
+# rounds 2 to 6 routed the same three nets again to the same report.
 ECO_ROUNDS = $(shell $(FLOW_MAKE) --no-print-directory print-PKTZ_ECO_ROUTE_ROUNDS | sed -n 's/^PKTZ_ECO_ROUTE_ROUNDS: //p')
 
 do-eco:
@@ -107,6 +110,9 @@ do-eco:
 	    RUN_LOG_NAME_STEM=5_4_eco_check$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
 	  check=$$(cat $(FLOW_RESULTS)/5_4_eco_check.status) || exit 1; \
 	  if [ "$$router" = 0 ] && [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
+	  if [ "$$router" = 0 ] && [ $$round -gt 1 ] && \
+	     cmp -s $(FLOW_REPORTS)/5_4_eco_check_$$((round - 1)).rpt $(FLOW_REPORTS)/5_4_eco_check_$$round.rpt; then \
+	    echo "do-eco: round $$round left the checker's markers of round $$((round - 1)), byte for byte"; break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "do-eco: markers left after $$round rounds"; break; fi; \
 	  round=$$((round + 1)); \
 	done; \

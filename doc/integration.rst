@@ -35,10 +35,14 @@ Boundary figures
 ----------------
 
 The figures in this section come from run r25 (commit f1ec408), the
-first outline's SIGNOFF PASS. The narrow outline's are not measured yet.
+first outline's SIGNOFF PASS, and run r27 (commit 676e652), the narrow
+outline's first sign-off, which passed every check but one: the port
+register skew of ``core_clk`` at SS (below). The narrow outline is not
+signed off.
 
 Port budgets count from each clock's mean arrival at the block's registers.
-The neighbor must meet the budgets below at its side of each port.
+The neighbor must meet the budgets below at its side of each port. They are
+the same for both outlines.
 
 ==============================  ==========  =============  =============
 Ports                           Clock       Input delay    Output delay
@@ -52,25 +56,44 @@ Ports                           Clock       Input delay    Output delay
 ==============================  ==========  =============  =============
 
 The mean clock arrival at the registers, from the clock port, and the
-spread of the port registers around it:
+spread of the port registers around it (the largest distance of a port
+register's arrival from the mean, at SS unless named):
 
-==========  =========  =========  =========  ==========================
-Clock       SS         TT         FF         Port registers off the mean
-==========  =========  =========  =========  ==========================
-core_clk    404.6 ps   307.2 ps   252.6 ps   38.9 ps at SS (limit 47.05)
-fab_clk     193.4 ps   151.5 ps   128.2 ps   5.8 ps at SS
-ring_clk    91.4 ps    68.4 ps    55.4 ps    4.4 ps at SS
-==========  =========  =========  =========  ==========================
+==========  =======  =========  =========  =========  =================================
+Clock       Outline  SS         TT         FF         Port registers off the mean
+==========  =======  =========  =========  =========  =================================
+core_clk    first    404.6 ps   307.2 ps   252.6 ps   38.9 ps (limit 47.05); 30.6 at
+                                                      TT, 27.3 at FF
+core_clk    narrow   421.7 ps   319.7 ps   262.3 ps   51.8 ps, over the limit of 47.05
+                                                      (open); 37.5 at TT, 29.8 at FF
+fab_clk     first    193.4 ps   151.5 ps   128.2 ps   5.8 ps (limit 62.5)
+fab_clk     narrow   189.9 ps   148.4 ps   125.1 ps   7.6 ps
+ring_clk    first    91.4 ps    68.4 ps    55.4 ps    4.4 ps (limit 500)
+ring_clk    narrow   108.0 ps   82.5 ps    68.1 ps    19.8 ps
+==========  =======  =========  =========  =========  =================================
+
+The narrow outline's ``core_clk`` arrives 17 ps later on average than the
+first's, so each outline's hand-off constraints, which give the port delays
+as plain numbers from the clock port, belong to that outline alone. In run
+r27 two output registers of ``m_packet_tdata`` (bits 15 and 175) arrive
+51.8 and 51.0 ps before the mean at SS, where their neighbours arrive about
+26 ps before it: one hangs on a net one level above the leaves of the
+output clock gate's tree, the other alone on a copy of its leaf buffer.
+The repair after routing now moves such registers onto a leaf of their
+branch; the narrow outline has not been built and signed off with it.
 
 The through-bus is registered twice on ``fab_clk`` inside the block, so
 ``fbus_s_`` follows ``fbus_n_`` by two ``fab_clk`` cycles with no logic
 between.
 
-The block draws 124.4 mW at TT on the sign-off workload (the testbench's
-``workload`` run), 96.2 mW of it in the SRAMs' typical view, so the figure is an
-estimate. Its static drop is 1.11% on VDD and 1.01% on VSS with ideal
-supplies at its M9 pins. The block is held to 3% a rail on its own, so
-the drop of the parent's grid and bumps must fit outside that figure.
+The first outline draws 124.4 mW at TT on the sign-off workload (the
+testbench's ``workload`` run), 96.2 mW of it in the SRAMs' typical view, so
+the figure is an estimate; the narrow outline draws 123.3 mW, with the same
+96.2 mW in the SRAMs. The static drop is 1.11% on VDD and 1.01% on VSS in
+the first outline and 1.18% and 1.01% in the narrow one, with ideal supplies
+at the M9 pins. The block is held to 3% a rail on its own and takes that
+share in full, so the drop of the parent's grid and bumps must fit outside
+those 3%, not outside the measured figure.
 
 Video DMA
 ---------
@@ -180,15 +203,24 @@ wiring above and below the block is the same for both outlines. Each bus bit
 has its north and south pins at the same x, at a pitch of 0.192 um. The block's
 supply pins are its M9 straps, and signal routing uses M1 to M7 only.
 
+The pins of both outlines, grouped by port, follow from their hand-off pin
+tables (``make pin-summary`` writes them).
+
+.. include:: pins.rst
+
 Hand-off views
 --------------
 
-``make handoff REVISION=pktz`` writes the views of one revision into
+``make handoff REVISION=pktz`` writes the views of the first outline into
 build/handoff/pktz from the database and GDS that its sign-off
-configuration, signoff/pktz.toml, names. The narrow outline is written the
-same way with ``REVISION=pktz_narrow`` once its configuration exists.
-``make views``, which ``make signoff`` runs, writes the first outline's
-views in the same place.
+configuration, signoff/pktz.toml, names; ``make handoff
+REVISION=pktz_narrow`` writes the narrow outline's into
+build/handoff/pktz_narrow from those that signoff/pktz_narrow.toml names.
+``make views`` and ``make narrow-views``, which ``make signoff`` and ``make
+narrow-signoff`` run, write them in the same places. Both revisions have
+the same top cell, ``pktz``, and the same file names; take them from the
+folder of the outline that the parent uses. The table names the first
+outline's folder.
 
 ==========================  ===================================================
 File                        Contents
@@ -253,7 +285,8 @@ side ``area``.
 ``make handoff-check`` reads every view back, and fails on any miss and on
 any warning from the tool that reads it. It prints the worst setup and hold
 slack of each mode at each corner from the hand-off files, beside the
-figures of the last sign-off report in build/signoff/pktz where there is one.
+figures of the revision's last sign-off report (build/signoff/pktz or
+build/signoff/pktz_narrow) where there is one.
 
 =========================  =========================  ==========================================
 View                       Read by                    What must hold

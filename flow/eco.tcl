@@ -159,19 +159,29 @@ foreach corner $::env(CORNERS) {
 eco_progress "read the routed block's extraction"
 eco_report "before repair"
 
+# Choose the moves of port registers far from their clock's mean arrival
+# (flow/eco_ports.tcl)
+if { [info commands ::clock_arrival::at_vertex] eq "" } { source /opt/signoff/sdc.tcl }
+source $::env(PKTZ_FLOW)/util.tcl
+source $::env(PKTZ_FLOW)/clock_util.tcl
+source $::env(PKTZ_FLOW)/eco_ports.tcl
+set port_moves [eco_port_skew_moves]
+eco_progress "port registers read"
+
 # Pass the routed block on when it meets the flow constraints
 # The repair's margins would otherwise add cells on paths that pass, and
 # every added cell sends nets back to the router. Run r16's extraction read
 # here gave the same worst hold at FF as sign-off's (-20.55 against
 # -20.5 ps).
-set met [expr { [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 }]
+set met [expr { [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+                 && [llength $port_moves] == 0 }]
 foreach corner $::env(CORNERS) {
   if { [sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0 } {
     set met 0
   }
 }
 if { $met } {
-  eco_pass_on "no violation on the routed block's extraction"
+  eco_pass_on "no violation and no port register to move on the routed block's extraction"
 }
 
 # Take out the fillers
@@ -189,6 +199,17 @@ foreach net [$block getNets] {
 # Repair slew, capacitance, setup and hold
 # The hold repair may use the HB delay cells, as after the clock tree.
 global_route -start_incremental
+eco_port_skew_apply $port_moves
+if { [llength $port_moves] > 0 } {
+  # The moves leave their nets' parasitics invalid, which repair_design
+  # refuses (EST-0104): estimate every net again, then read the routed
+  # extraction back, which the moved pins' nets no longer quite match.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  eco_report "after the port register moves"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set ::env(SETUP_SLACK_MARGIN) $::env(PKTZ_SETUP_MARGIN)

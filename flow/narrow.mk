@@ -21,9 +21,3 @@ export EAST_STRIP_PCT = 0
 # Scan: the chains come with the netlist, in their frozen order
 export PKTZ_SCAN_INSERT = 0
 
-# Repair after routing: at most three rounds
-# In run r24 the first outline's router ended each of its six rounds clean,
-# and its checker gave the same 5 markers on the same three nets after
-# rounds 1 to 6, in byte-identical reports; sign-off's routing check found
-# none of them. Rounds 4 to 6 took about 50 minutes and changed nothing.
-export PKTZ_ECO_ROUTE_ROUNDS = 3

@@ -29,6 +29,7 @@ r23    d2fb9ea   route    +41.3 ps    0           +6.5 ps     0         0       
 r24    8c62058   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      slew driver sized
 r25    f1ec408   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      SIGNOFF PASS
 r26    33cb8cb   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      revision script
+r27    676e652   signoff  +6.0 ps     0           +6.9 ps     0         0         91,320      narrow, port skew
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -59,7 +60,11 @@ only because r18's 17 pending rows had nothing left under them; run r25 is
 sign-off alone on the same blocks with the pending list empty, and gave
 SIGNOFF PASS. Run r26 is ``make signoff`` (no --record) at commit 33cb8cb,
 whose sign-off script takes the revision: every stage unchanged, own
-checks 8 of 8, SIGNOFF PASS. Their slack is sign-off's (worst hold at FF), their DRC
+checks 8 of 8, SIGNOFF PASS. Run r27 is the narrow outline ``pktz_narrow``
+(``make narrow-signoff``), from the first outline's netlist: sign-off's
+slack (worst hold at FF), routing and DRC markers, and its own final check's
+cell count; it failed only on port register skew of core_clk at SS
+(r27_narrow_first_signoff.rst). Their slack is sign-off's (worst hold at FF), their DRC
 column sign-off's routing and DRC markers, and their cell count the own
 final check's (r25_signoff_pass.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the

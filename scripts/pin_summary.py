@@ -13,6 +13,7 @@ group on more than one side or an empty table stops the script.
 
 import collections
 import csv
+import os
 import re
 import sys
 
@@ -103,7 +104,8 @@ def main():
                   f"From the hand-off pin table of ``{revision}`` written from {source}. "
                   "Coordinates are the lower left corners of the pin shapes in um from the outline's "
                   "lower left corner; the pitch is the mean step along the edge. "
-                  f"The full table, one row a pin shape, is ``{revision}_pins.csv`` of the hand-off.", "",
+                  f"The full table, one row a pin shape, is ``{os.path.basename(path)}`` of the hand-off in "
+                  f"{os.path.dirname(path)}.", "",
                   table(["Port", "Bits", "Direction", "Side", "Layers", "Along the edge", "Pitch", "Offset"],
                         signal), "",
                   table(["Supply", "Layer", "Straps", "Running", "Width", "Position"], supply), ""]
