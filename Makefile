@@ -90,8 +90,10 @@ ECO_THREADS = 8
 # the router's own: in the first run of 69dce71 a round that left a few
 # router markers (15, then 10) had no check, and every other round was one
 # of a few nets. The rounds also end when the router left no violation and
-# the checker's report equals the last round's byte for byte: in run r24
-# rounds 2 to 6 routed the same three nets again to the same report.
+# the checker found the same markers as in the round before
+# (scripts/eco_same_markers.py; the check's strips can list them in another
+# order): in run r24 rounds 2 to 6 routed the same three nets again to the
+# same 1,031 markers.
 ECO_ROUNDS = $(shell $(FLOW_MAKE) --no-print-directory print-PKTZ_ECO_ROUTE_ROUNDS | sed -n 's/^PKTZ_ECO_ROUTE_ROUNDS: //p')
 
 do-eco:
@@ -110,15 +112,28 @@ do-eco:
 	    RUN_LOG_NAME_STEM=5_4_eco_check$$round NUM_CORES=$(ECO_THREADS) || exit 1; \
 	  check=$$(cat $(FLOW_RESULTS)/5_4_eco_check.status) || exit 1; \
 	  if [ "$$router" = 0 ] && [ "$$check" = 0 ]; then echo "do-eco: round $$round clean"; break; fi; \
-	  if [ "$$router" = 0 ] && [ $$round -gt 1 ] && \
-	     cmp -s $(FLOW_REPORTS)/5_4_eco_check_$$((round - 1)).rpt $(FLOW_REPORTS)/5_4_eco_check_$$round.rpt; then \
-	    echo "do-eco: round $$round left the checker's markers of round $$((round - 1)), byte for byte"; break; fi; \
+	  if [ "$$router" = 0 ] && [ $$round -gt 1 ]; then \
+	    python3 $(CURDIR)/scripts/eco_same_markers.py $(FLOW_REPORTS)/5_4_eco_check_$$((round - 1)).rpt \
+	      $(FLOW_REPORTS)/5_4_eco_check_$$round.rpt; same=$$?; \
+	    if [ $$same = 0 ]; then echo "do-eco: round $$round left the checker's markers of round $$((round - 1))"; break; fi; \
+	    if [ $$same != 1 ]; then exit 1; fi; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "do-eco: markers left after $$round rounds"; break; fi; \
 	  round=$$((round + 1)); \
 	done; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS) || exit 1; \
 	fi
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+
+# The repair stage's comparison of two checker reports: the same markers in
+# another order are the same, a moved marker is not, an unread line stops it.
+.PHONY: check-eco-same-markers
+check-eco-same-markers:
+	python3 scripts/eco_same_markers.py tests/eco/markers_first.rpt tests/eco/markers_reordered.rpt
+	@python3 scripts/eco_same_markers.py tests/eco/markers_first.rpt tests/eco/markers_moved.rpt; \
+	  if [ $$? != 1 ]; then echo "check-eco-same-markers: a moved marker was not told apart"; exit 1; fi
+	@python3 scripts/eco_same_markers.py tests/eco/markers_first.rpt tests/eco/markers_unread.rpt; \
+	  if [ $$? != 2 ]; then echo "check-eco-same-markers: an unread line did not stop it"; exit 1; fi
+	@echo "check-eco-same-markers: passed"
 
 # The repair stage's slew report reader: a good report gives its pin, a
 # line of another form stops it (stubbed report, no design).

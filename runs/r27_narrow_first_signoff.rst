@@ -162,6 +162,28 @@ net again and reads the routed extraction back, after which the repair
 ran: 8 hold buffers, 1 buffer removed, 20 nets to route again, hold at FF
 +10.29 ps on the estimate.
 
+The stage's rounds then ran in the scratch folder (``make do-eco`` with the
+narrow settings and the scratch folder as the build): round 1 routed the 20
+nets and the 174 held nets near the changed cells (52.8 min, 30.4 GB peak
+beside other work, 0 router violations); the router's checker found 1,044
+markers on the block, 18 of them on nets routed here, whose 4 nets round 2
+routed again (13.8 min, 17.1 GB, 0 router violations) to the same 1,044
+markers. The two reports list the same markers in another order, so the
+byte-for-byte stop of the rounds, as first written, did not fire;
+scripts/eco_same_markers.py now compares them as sets of markers (it finds
+rounds 1 and 2 the same here, and so also r24's rounds 1 and 2 of the first
+outline), and ``make check-eco-same-markers`` (a CI step) shows it telling
+a moved marker apart and stopping on an unread line.
+
+On round 2's block, extracted again in a scratch session at SS with the
+same arrival measure, the core_clk mean is 421.6 ps and the port registers
+arrive from 392.3 to 435.4 ps: the worst lies 29.4 ps from the mean (47.05
+allowed). The moved registers arrive at 404.4 ps (bit 15) and 400.7 ps (bit
+175). Under the flow constraints the block reads setup +5.73 ps at SS and
+hold +10.29 ps at FF. This is a probe on a scratch block, not a sign-off;
+the narrow outline is to be built with the step in its own build folder and
+judged by sign-off.
+
 
 .. image:: r27_narrow_final.png
    :width: 600

@@ -41,6 +41,7 @@ step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
 step check_narrow_test make check-narrow-test
 step eco_slew_parse make check-eco-slew-parse
+step eco_same_markers make check-eco-same-markers
 step pin_summary make check-pin-summary
 
 echo "ci: $passed passed, $failed failed"
