@@ -15,6 +15,7 @@ module pktz_bank_slice_props
   input logic [TAG_BITS-1:0]   push_tag,
   input logic [63:0]           push_data,
   input logic                  room,
+  input logic                  room_two,
   input logic                  head_valid,
   input logic [TAG_BITS-1:0]   head_tag,
   input logic                  rd_valid,
@@ -104,6 +105,7 @@ module pktz_bank_slice_props
       end
       assert (queued <= 8'(WQ_DEPTH));
       assert (room == (queued < 8'(WQ_DEPTH)));
+      assert (room_two == (queued + 8'd1 < 8'(WQ_DEPTH)));
       assert (head_valid == (queued != '0));
       if (queued != '0) begin
         assert (head_tag == written[TAG_BITS-1:0]);

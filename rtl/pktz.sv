@@ -142,6 +142,7 @@ module pktz
   logic [TAG_BITS-1:0]                  wr_tag;
   logic [3:0][WORD_BITS-1:0]            wr_data;
   logic [NUM_BANKS-1:0]                 wq_room;
+  logic [NUM_BANKS-1:0]                 wq_room_two;
   logic [NUM_BANKS-1:0]                 wq_head_valid;
   logic [NUM_BANKS-1:0][TAG_BITS-1:0]   wq_head_tag;
   logic [NUM_STREAMS-1:0][POS_BITS-1:0] release_pos;
@@ -167,6 +168,7 @@ module pktz
     .wr_tag           (wr_tag),
     .wr_data          (wr_data),
     .wq_room          (wq_room),
+    .wq_room_two      (wq_room_two),
     .wq_head_valid    (wq_head_valid),
     .wq_head_tag      (wq_head_tag),
     .release_pos      (release_pos),
@@ -197,6 +199,7 @@ module pktz
       .push_tag   (wr_tag),
       .push_data  (wr_data[bank % 4]),
       .room       (wq_room[bank]),
+      .room_two   (wq_room_two[bank]),
       .head_valid (wq_head_valid[bank]),
       .head_tag   (wq_head_tag[bank]),
       .rd_valid   (rd_valid[bank]),

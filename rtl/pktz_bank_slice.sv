@@ -14,6 +14,7 @@ module pktz_bank_slice
   input  logic [TAG_BITS-1:0] push_tag,
   input  logic [63:0]         push_data,
   output logic                room,
+  output logic                room_two,
   output logic                head_valid,
   output logic [TAG_BITS-1:0] head_tag,
 
@@ -98,6 +99,7 @@ module pktz_bank_slice
       back_count <= '0;
       head_valid <= 1'b0;
       room <= 1'b1;
+      room_two <= 1'b1;
     end else begin
       if (back_push) begin
         write_select <= BACK_DEPTH'({write_select, write_select[BACK_DEPTH-1]});
@@ -109,6 +111,7 @@ module pktz_bank_slice
       back_count <= back_count_next;
       head_valid <= count_next != '0;
       room <= count_next != COUNT_BITS'(WQ_DEPTH);
+      room_two <= count_next < COUNT_BITS'(WQ_DEPTH - 1);
     end
   end
 

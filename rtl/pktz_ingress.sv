@@ -24,6 +24,7 @@ module pktz_ingress
   output logic [TAG_BITS-1:0]                  wr_tag,
   output logic [3:0][WORD_BITS-1:0]            wr_data,
   input  logic [NUM_BANKS-1:0]                 wq_room,
+  input  logic [NUM_BANKS-1:0]                 wq_room_two,
   input  logic [NUM_BANKS-1:0]                 wq_head_valid,
   input  logic [NUM_BANKS-1:0][TAG_BITS-1:0]   wq_head_tag,
 
@@ -255,10 +256,11 @@ module pktz_ingress
   end
 
   // check write queue room by bank group
-  // A group pushed in this cycle may be full at the next push, so it waits one cycle.
+  // The registered room does not yet count a push of this cycle, so a group pushed in this cycle
+  // takes the next beat only when each of its queues has two entries free.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_ok[g] = (&wq_room[4*g +: 4]) & ~(|wr_push[4*g +: 4]);
+      group_ok[g] = (&wq_room[4*g +: 4]) & (~(|wr_push[4*g +: 4]) | (&wq_room_two[4*g +: 4]));
     end
   end
 

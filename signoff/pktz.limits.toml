@@ -103,3 +103,14 @@ max = 46
 [[goal]]
 figure = "die_area_um2"
 max = 55600
+
+# every run that measures the sustained workload, whatever the DMA's order of
+# streams (whole lines, or beats interleaved as the interface allows), holds
+# the same two limits
+[[goal]]
+figure = "bench_min_beat_rate_pct"
+min = 87.5
+
+[[goal]]
+figure = "bench_max_packet_cycles"
+max = 46

@@ -20,6 +20,7 @@ module pktz_bank_slice_tb;
   logic [TAG_BITS-1:0] push_tag;
   logic [63:0]         push_data;
   logic                room;
+  logic                room_two;
   logic                head_valid;
   logic [TAG_BITS-1:0] head_tag;
   logic                rd_valid;
@@ -51,6 +52,7 @@ module pktz_bank_slice_tb;
     .push_tag   (push_tag),
     .push_data  (push_data),
     .room       (room),
+    .room_two   (room_two),
     .head_valid (head_valid),
     .head_tag   (head_tag),
     .rd_valid   (rd_valid),
@@ -75,6 +77,9 @@ module pktz_bank_slice_tb;
   task automatic check_outputs();
     if (room !== (model_queue.size() < WQ_DEPTH)) begin
       fail($sformatf("room %b with %0d queued", room, model_queue.size()));
+    end
+    if (room_two !== (model_queue.size() < WQ_DEPTH - 1)) begin
+      fail($sformatf("room_two %b with %0d queued", room_two, model_queue.size()));
     end
     if (head_valid !== (model_queue.size() != 0)) begin
       fail($sformatf("head_valid %b with %0d queued", head_valid, model_queue.size()));

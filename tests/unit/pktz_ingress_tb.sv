@@ -55,6 +55,7 @@ module pktz_ingress_tb
   logic [TAG_BITS-1:0]                  wr_tag;
   logic [3:0][WORD_BITS-1:0]            wr_data;
   logic [NUM_BANKS-1:0]                 wq_room;
+  logic [NUM_BANKS-1:0]                 wq_room_two;
   logic [NUM_BANKS-1:0]                 wq_head_valid;
   logic [NUM_BANKS-1:0][TAG_BITS-1:0]   wq_head_tag;
   logic [NUM_STREAMS-1:0][POS_BITS-1:0] release_pos;
@@ -274,6 +275,7 @@ module pktz_ingress_tb
 
     for (int b = 0; b < NUM_BANKS; b++) begin
       wq_room[b] <= bank_queue[b].size() < WQ_DEPTH;
+      wq_room_two[b] <= bank_queue[b].size() < WQ_DEPTH - 1;
       wq_head_valid[b] <= bank_queue[b].size() > 0;
       wq_head_tag[b] <= (bank_queue[b].size() > 0) ? bank_queue[b][0].tag : '0;
     end
