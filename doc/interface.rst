@@ -62,8 +62,10 @@ together with a line start, and ``tuser[4]`` alone is ignored. Lines of
 different streams may be interleaved at beat granularity.
 
 Each stream has a SYNCED state. Enabling the stream clears it, and a frame
-start sets it. Every beat accepted on the port is judged by the first rule
-that applies to it:
+start sets it. A beat accepted on the port is judged when it reaches the head
+of the input, and again in every cycle that it waits there, so a beat waiting
+when its stream is disabled is dropped under rule 1. Each time, the first rule
+that applies to the beat decides:
 
 #. The stream is disabled. The beat is dropped and ``DROPPED`` counts it.
 #. The beat is a frame start with the wrong ``tlast``, which is set when
@@ -98,7 +100,9 @@ The cut is taken, and counted, when the stream's packets reach it, which is
 once every packet of the old frame that ends before the cut has been picked
 and all its reads of the ring issued. While one of them still has more than
 nine beats to send on ``m_packet_``, the cut is not taken, so with the
-packet output stalled a cut can be taken long after its frame start.
+packet output stalled a cut can be taken long after its frame start. How soon
+the cut follows the last of those reads is free, but it is taken before any
+packet of the new frame is picked.
 
 Port stalls
 ~~~~~~~~~~~
@@ -106,9 +110,12 @@ Port stalls
 A beat to be written waits at the head of the input when its ring is full,
 and ``s_raster_tready`` falls once the skid buffer behind it is full. All
 streams then wait behind it. Only an enabled stream that is synchronized, or
-a frame start, can hold the port, and the ring frees as the stream's packets
-are sent. A frame start also waits while an earlier cut of its stream has
-not yet been reached by the stream's packets. Dropped beats never wait.
+a frame start of an enabled stream, can hold the port, and the ring frees as
+the stream's packets are sent. A frame start also waits while an earlier cut
+of its stream has not yet been reached by the stream's packets. A beat can
+also wait a few cycles for room in the write queues of its banks or for a
+free commit tag, which the sustained rate of the PKTZ Specification, section
+Throughput, allows for. Dropped beats never wait.
 
 Packet output
 -------------
@@ -140,7 +147,8 @@ Every beat but the last has all 32 ``tkeep`` bits set. The last beat keeps
 the low *n* mod 32 octets, where *n* is the packet's octet count, and all 32
 when that is zero. ``tlast`` is set on the last beat and ``tuser[3]`` on the
 first beat, and ``tuser[2:0]`` carries the stream on every beat. A beat's
-unkept octets are don't care.
+unkept octets are don't care, but they too stay stable while ``tvalid``
+waits.
 
 Packet rules
 ~~~~~~~~~~~~
@@ -235,12 +243,17 @@ that carries ``ring_node_id``, the request's tag and its address:
   is not performed after the reset.
 
 An in-place answer takes the two output slots that the request would have
-taken if forwarded, two cycles behind it. A completion response waits for
-the first two consecutive output slots that carry neither a forwarded word
-nor an in-place answer, and with the ring otherwise idle it must start
-within 16 ``ring_clk`` cycles of the request's data word. The node is busy
-from accepting a request until its completion response has been sent and
-the handshake with the core has returned to idle.
+taken if forwarded, two cycles behind it. The answer to an accepted request
+is ready within 16 ``ring_clk`` cycles of the request's data word, whatever
+the traffic. The completion response then takes the first two consecutive
+output slots that carry neither a forwarded word nor an in-place answer.
+
+The node is busy from accepting a request until its completion response has
+been sent and the handshake with the core has returned to idle. The node is
+free again from the cycle in which the completion's data word leaves, so the
+first request whose header arrives then or later is not answered RETRY. A
+request whose header arrives together with the completion's header word can
+be answered RETRY or accepted.
 
 Register map
 ------------
@@ -283,11 +296,11 @@ accumulator's current integer part and ``SEQ`` the next packet's number.
 ``BUSY`` is set from the pick of a packet of the stream until its last beat
 has reached the output queue, and while raster beats of the stream are
 accepted and not yet committed. ``SYNCED`` is set by the first frame start
-that the raster input accepts after the stream is enabled, and stays set until
-the next enable. Unlike the SYNCED state of the raster input, a line error
-does not clear it. A refused write changes nothing and is answered ERROR.
-Writes to ``STATUS``, ``ID`` and ``CONFIG`` are answered WRITE_OK and change
-nothing.
+written into the ring (rule 3) after the stream is enabled, and stays set
+until the next enable. Unlike the SYNCED state of the raster input, a line
+error does not clear it. A refused write changes nothing and is answered
+ERROR. Writes to ``STATUS``, ``ID`` and ``CONFIG`` are answered WRITE_OK and
+change nothing.
 
 A write to an RC counter clears it, whatever the data. Counters saturate at
 0xFFFFFFFF.
@@ -312,6 +325,10 @@ Writes to a disabled stream are accepted, with these exceptions:
   the ring is below the minimum. The checks use the ``FORMAT`` of the same
   write.
 
+No check compares the rings of different streams. The rings of two streams
+must not share a row while each of them is enabled or has ``BUSY`` set,
+because the packets of both can then carry octets written by the other.
+
 ``TIMESTAMP`` sets the accumulator's integer part and clears its fraction.
 Enabling a stream empties its ring and clears its SYNCED state and any
 pending cut. Counters, ``SEQ`` and ``TIMESTAMP`` keep their values.
@@ -327,9 +344,9 @@ From the answer to that write until the stream is enabled again, only
 ``DROPPED`` counts, and ``PACKETS``, ``LINE_ERRORS``, ``FRAME_CUTS``,
 ``SEQ`` and ``TIMESTAMP`` keep their values unless they are written.
 
-A ``CTRL`` write that keeps ``ENABLE`` set is accepted when its ``FORMAT``
-equals the current one and refused otherwise. The other registers are
-accepted or refused as the table shows.
+A ``CTRL`` write that keeps ``ENABLE`` set is accepted, and changes nothing,
+when its ``FORMAT`` equals the current one, and it is refused otherwise. The
+other registers are accepted or refused as the table shows.
 
 Resets at the ports
 -------------------
