@@ -183,10 +183,14 @@ frame start, are counted and dropped (R6). The ingress checks each line
 against the stream's line length. The rules are in the PKTZ Interface
 document, section Raster input.
 
-The queue room that the ingress sees does not yet count the push of the
-cycle in which it is read. A beat bound for the same four banks as the beat
-accepted just before it therefore waits one cycle, so a queue never
-overflows.
+The write lanes are registered, so a beat accepted in cycle *t* is pushed
+into its four queues in cycle *t* + 1. Each bank slice registers two flags
+from its next count, ``room`` for at least one free entry and ``room_two``
+for at least two, and neither counts the push of the cycle in which it is
+read. A beat needs ``room`` in each of its four queues. When those queues are
+being pushed in the same cycle, it needs ``room_two`` in each of them
+instead, because the push in flight takes one of the free entries. Otherwise
+the beat waits, so no push ever meets a full queue.
 
 Each stream keeps a write position ``wpos``, a commit position ``cpos`` and
 a release position ``rel_pos``, all free-running 16-bit beat counts compared
@@ -236,7 +240,8 @@ The G0 request arrives over about 150 um of wire late in the cycle, so it
 passes one mux level to the macro pins, and everything from the queue side
 is a register output. A write that loses waits in its queue. The queue room
 that the ingress sees depends on registered state only, so a word popped in
-a cycle frees its entry for the next cycle's push.
+a cycle frees its entry for the beat accepted in the next cycle, whose push
+follows one cycle later.
 
 The head register's valid flag clears only at the first edge at which the
 core reset is seen, so a queued head word is still written in that cycle.
@@ -400,7 +405,10 @@ The workload figures are defined as follows. The testbench reports both.
    The share of cycles in which a packet beat is transferred on
    ``m_packet_``, over a window of at least 2,000 cycles. All eight streams
    are active with 1,200-octet payloads, the DMA offers raster beats whenever
-   it has them and ``m_packet_tready`` is held high. The window opens only
+   it has them and ``m_packet_tready`` is held high. The DMA may send whole
+   lines stream by stream or interleave the streams beat by beat, in turn or
+   at random, and the limits of both figures hold for each order, at 16 and
+   at 20 banks. The window opens only
    after four total ring capacities (131,072 octets) of payload have been
    sent, so that the rings are full and raster writes must keep pace
    (S5). Over the window the testbench also reports the raster octets
@@ -428,36 +436,55 @@ Write queue depth
 The reference model (``model/pktz_model.py banks``) runs the bank scheduling
 cycle by cycle with the rules above. Eight streams have rings of 32 rows
 each, filling all 256 rows, with 1,200-octet payloads (1,197 at 4:4:4
-12-bit). Each accepted raster beat pushes its four words into the queues of
-its four banks, and a push needs room by registered state in all four. The
-gather issues one read window a beat with one idle cycle between packets,
-and reads win every bank conflict. Each workload runs 30,000 cycles, and the
-figures are taken after four total ring capacities of payload have been
-sent. The DMA sends either whole lines stream by stream, or one beat of each
-stream in turn, or each beat of a stream chosen at random.
+12-bit). An accepted raster beat is pushed into its four queues in the next
+cycle, under the ``room`` and ``room_two`` rule given under Raster ingress.
+The gather issues one read window a beat with one idle cycle between
+packets, and reads win every bank conflict. Each workload runs 30,000 cycles
+at 16 and at 20 banks, and the figures are taken after four total ring
+capacities of payload have been sent. The DMA sends either whole lines
+stream by stream, or one beat of each stream in turn, or each beat of a
+stream chosen at random, with three seeds. The table gives the worst queue
+occupancy without a depth limit and the lowest ``beat_rate_pct`` at each
+depth, first at 16 banks and then at 20.
 
-==========================================  ===========  =========  ===========
-Workload (DMA order)                        Worst, no    Rate at    Rate at
-                                            limit        depth 3    depth 4
-==========================================  ===========  =========  ===========
-4:2:2 10-bit, 1,920 pixels (lines)          1            97.50%     97.50%
-4:2:2 10-bit, 1,920 pixels (beats)          3            94.51%     97.50%
-four formats, 1,920 pixels (beats)          4            94.66%     97.50%
-4:4:4 10-bit, 720 pixels (lines)            2            97.50%     97.50%
-4:4:4 10-bit, 720 pixels (beats)            4            93.63%     97.50%
-4:2:2 12-bit, 1,280 pixels (beats)          3            94.49%     97.50%
-any workload (random)                       3            97.50%     97.50%
-==========================================  ===========  =========  ===========
+==========================================  ==========  ==============  ==============
+Workload (DMA order)                        Worst, no   Rate (%) at     Rate (%) at
+                                            limit       depth 3         depth 4
+==========================================  ==========  ==============  ==============
+any workload (lines)                        2 / 1       97.50 / 97.50   97.50 / 97.50
+4:2:2 10-bit, 1,920 pixels (beats)          3 / 3       92.67 / 90.93   95.26 / 97.50
+four formats, 1,920 pixels (beats)          4 / 3       92.62 / 91.08   96.04 / 97.50
+4:4:4 10-bit, 720 pixels (beats)            4 / 3       91.18 / 89.78   94.16 / 97.50
+4:2:2 12-bit, 1,280 pixels (beats)          3 / 3       92.64 / 90.93   95.14 / 97.50
+any workload (random)                       3 / 2       97.50 / 97.50   97.50 / 97.50
+==========================================  ==========  ==============  ==============
 
 Whole lines rarely put two words into one bank within four cycles, so one or
-two entries are enough. A DMA that interleaves streams beat by beat can send
-consecutive beats to the same four banks, and a queue then holds up to four
-words after a push. At a depth of 3 the ingress stalls on a full queue in
-about one cycle in ten, and the rate falls to 93.6%. At a depth of 4 no push
-is ever refused for queue room and every workload keeps 97.5%, which is 39
-beats in 40 cycles. ``WQ_DEPTH`` is therefore 4. In every run the raster
-octets accepted in the window match the payload octets sent to within 2%,
-so the raster writes keep pace.
+two entries are enough. Beat *b* of every ring lies in the same four banks
+whatever the ring base, so streams that start together have their next
+beats in the same four banks. A DMA that sends one beat of each stream in
+turn then sends every beat of a round to those banks. They are pushed in
+every cycle, and each gather read of one of them leaves one more
+word in its queue until a cycle comes without a push. After two such reads
+at a depth of 4 the queue has fewer than two free entries, and the ingress
+waits a cycle. The gather reads each bank more often at 16 banks than at 20,
+so the in-turn order loses 1.5 to 3.3 points at 16 banks and nothing at 20.
+With a stream chosen at random, consecutive beats share their banks far less
+often, and no rate is lost at either depth. A beat that waited whenever its
+banks were being pushed would take about one beat in two under the in-turn
+order, and the model gives 55% there
+(``model/pktz_model.py banks --rule wait``).
+
+At a depth of 3 every workload meets the limit of 87.5, but the in-turn order
+at 20 banks comes within 2.3 points of it. At a depth of 4 the lowest rate is
+94.16%, and at 20 banks every workload keeps 97.5%, which is 39 beats in 40
+cycles. A depth of 5 keeps 97.5% in every run at 16 banks as well
+(``model/pktz_model.py banks --depths 5``), at the cost of one more entry of
+78 flops in each slice. ``WQ_DEPTH`` is 4, which keeps the limit with a
+margin of more than six points at both bank counts. A fifth entry would only
+win back the last 3.3 points of the in-turn order at 16 banks. In every run
+the raster octets accepted in the window match the payload octets sent to
+within 3%, so the raster writes keep pace.
 
 The model leaves out the crossbar and rotator, which add latency but no bank
 traffic, and the credit loop, since ``m_packet_tready`` is high in the

@@ -392,6 +392,7 @@ class BankReport:
     payload_octets: int
     worst_queue: list
     queue_full_cycles: int
+    group_busy_cycles: int
     tag_full_cycles: int
     ring_full_cycles: int
     notes: list = field(default_factory=list)
@@ -401,11 +402,19 @@ class BankReport:
         return 100.0 * self.beats_out / max(1, self.window_cycles)
 
 
+# A group pushed in this cycle takes the next beat when each of its queues has two
+# entries free ("room_two"), or never ("wait").
+GROUP_RULES = ["room_two", "wait"]
+
+
 class BankModel:
     """Cycle model of the raster writes and gather reads on the banks."""
 
     def __init__(self, streams, num_banks=16, ring_rows=32, wq_depth=None, gap=1,
-                 tags=32, dma="lines", seed=1):
+                 tags=32, dma="lines", seed=1, rule="room_two"):
+        if rule not in GROUP_RULES:
+            raise ValueError(f"group rule {rule} is not defined")
+        self.rule = rule
         self.num_banks = num_banks
         self.group = num_banks // 4
         self.wq_depth = wq_depth
@@ -513,12 +522,19 @@ class BankModel:
         window_start = None
         window_payload = 0
         window_raster = 0
-        queue_full = tag_full = ring_full = 0
+        queue_full = group_busy = tag_full = ring_full = 0
         window_packets = 0
         packet_cycles = 0
+        push_beat = None
+        push_banks = []
         for cycle in range(cycles):
-            registered_room = [self.wq_depth is None or len(queue) < self.wq_depth
-                               for queue in self.queues]
+            depth = self.wq_depth
+            counts = [len(queue) for queue in self.queues]
+            room = [depth is None or count < depth for count in counts]
+            room_two = [depth is None or count < depth - 1 for count in counts]
+            pushing = [False] * num_banks
+            for bank, _ in push_banks:
+                pushing[bank] = True
             committed = [stream.cpos for stream in self.streams]
             released = [stream.rel_pos for stream in self.streams]
 
@@ -540,18 +556,31 @@ class BankModel:
                 stream.rel_pos = position
             pending_release = []
 
-            # raster push
+            # push the beat accepted in the cycle before
+            for bank, row in push_banks:
+                if depth is not None and counts[bank] >= depth:
+                    raise AssertionError(f"push into the full queue of bank {bank} in cycle {cycle}")
+                self.queues[bank].append((push_beat, row))
+            push_beat = None
+            push_banks = []
+
+            # accept a raster beat
+            # Room and room_two are registered, so neither counts the push above.
             index, stream = self.dma_offer()
             position = stream.wpos
             banks = [self.bank_of(stream, position, word) for word in range(4)]
             room_ring = position - released[index] < stream.ring_beats
-            room_queue = all(registered_room[bank] for bank, _ in banks)
+            room_queue = all(room[bank] for bank, _ in banks)
+            group_pushed = any(pushing[bank] for bank, _ in banks)
+            if self.rule == "wait":
+                group_free = not group_pushed
+            else:
+                group_free = not group_pushed or all(room_two[bank] for bank, _ in banks)
             room_tag = len(self.uncommitted) < self.tags
-            if room_ring and room_queue and room_tag:
-                beat = [4, stream]
-                for bank, row in banks:
-                    self.queues[bank].append((beat, row))
-                self.uncommitted.append(beat)
+            if room_ring and room_queue and group_free and room_tag:
+                push_beat = [4, stream]
+                push_banks = banks
+                self.uncommitted.append(push_beat)
                 stream.wpos += 1
                 raster_octets += BEAT_OCTETS
                 if window_start is not None:
@@ -561,6 +590,8 @@ class BankModel:
                 ring_full += 1
             elif not room_queue:
                 queue_full += 1
+            elif not group_free:
+                group_busy += 1
             else:
                 tag_full += 1
             for bank in range(num_banks):
@@ -616,7 +647,8 @@ class BankModel:
 
         window_cycles = 0 if window_start is None else cycle + 1 - window_start
         report = BankReport(cycle + 1, window_cycles, beats_out, window_packets, packet_cycles,
-                            window_raster, window_payload, worst, queue_full, tag_full, ring_full)
+                            window_raster, window_payload, worst, queue_full, group_busy,
+                            tag_full, ring_full)
         if window_start is None:
             report.notes.append("the warm-up never ended")
         return report
@@ -641,19 +673,27 @@ SIZING_RUNS = [
 ]
 
 
-def size_write_queues(cycles, depths, gap, out=print):
+def size_write_queues(cycles, depths, gap, bank_counts=(16,), rule="room_two", seeds=(1,),
+                      out=print):
     """Run each sizing workload and DMA order without a depth limit, then at each depth."""
     rows = []
-    for name, formats, pixels in SIZING_RUNS:
-        for dma in DMA_ORDERS:
-            for depth in [None] + list(depths):
-                model = BankModel(workload_streams(formats, pixels), wq_depth=depth, gap=gap, dma=dma)
-                report = model.run(cycles=cycles)
-                rows.append((name, dma, depth, report))
-                label = "none" if depth is None else str(depth)
-                out(f"{name:42} {dma:7} depth {label:4} rate {report.beat_rate_pct:6.2f}%  "
-                    f"worst {max(report.worst_queue)}  full-queue stalls {report.queue_full_cycles:5}  "
-                    f"raster {report.raster_octets} / payload {report.payload_octets} octets")
+    for num_banks in bank_counts:
+        for name, formats, pixels in SIZING_RUNS:
+            for dma in DMA_ORDERS:
+                for seed in seeds if dma == "random" else seeds[:1]:
+                    for depth in [None] + list(depths):
+                        model = BankModel(workload_streams(formats, pixels), num_banks=num_banks,
+                                          wq_depth=depth, gap=gap, dma=dma, seed=seed, rule=rule)
+                        report = model.run(cycles=cycles)
+                        rows.append((num_banks, name, dma, depth, report))
+                        label = "none" if depth is None else str(depth)
+                        order = f"{dma} {seed}" if dma == "random" else dma
+                        out(f"{num_banks:2} banks  {name:42} {order:9} depth {label:4} "
+                            f"rate {report.beat_rate_pct:6.2f}%  packet {report.packet_cycles} cycles  "
+                            f"worst {max(report.worst_queue)}  "
+                            f"stalls: full queue {report.queue_full_cycles:5}  "
+                            f"group pushed {report.group_busy_cycles:5}  "
+                            f"raster {report.raster_octets} / payload {report.payload_octets} octets")
     return rows
 
 
@@ -664,20 +704,29 @@ def main(argv=None):
     banks.add_argument("--cycles", type=int, default=30000)
     banks.add_argument("--gap", type=int, default=1)
     banks.add_argument("--depths", type=int, nargs="*", default=[3, 4])
+    banks.add_argument("--banks", type=int, nargs="*", default=[16, 20])
+    banks.add_argument("--rule", choices=GROUP_RULES, default="room_two")
+    banks.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3])
     packets = commands.add_parser("packets", help="print the packets of a case file")
     packets.add_argument("case")
     arguments = parser.parse_args(argv)
 
     if arguments.command == "banks":
-        rows = size_write_queues(arguments.cycles, arguments.depths, arguments.gap)
-        unlimited = [report for _, _, depth, report in rows if depth is None]
-        worst = max(max(report.worst_queue) for report in unlimited)
-        print(f"worst occupancy without a limit: {worst} words")
-        for depth in arguments.depths:
-            reports = [report for _, _, limit, report in rows if limit == depth]
-            stalls = sum(report.queue_full_cycles for report in reports)
-            rate = min(report.beat_rate_pct for report in reports)
-            print(f"depth {depth}: {stalls} full-queue stalls, lowest beat rate {rate:.2f}%")
+        rows = size_write_queues(arguments.cycles, arguments.depths, arguments.gap,
+                                 arguments.banks, arguments.rule, arguments.seeds)
+        for num_banks in arguments.banks:
+            unlimited = [report for banks_run, _, _, depth, report in rows
+                         if banks_run == num_banks and depth is None]
+            worst = max(max(report.worst_queue) for report in unlimited)
+            print(f"{num_banks} banks: worst occupancy without a limit: {worst} words")
+            for depth in arguments.depths:
+                reports = [report for banks_run, _, _, limit, report in rows
+                           if banks_run == num_banks and limit == depth]
+                stalls = sum(report.queue_full_cycles + report.group_busy_cycles
+                             for report in reports)
+                rate = min(report.beat_rate_pct for report in reports)
+                print(f"{num_banks} banks: depth {depth}: {stalls} queue stalls, "
+                      f"lowest beat rate {rate:.2f}%")
         return 0
 
     with open(arguments.case) as handle:

@@ -285,6 +285,38 @@ class BankScheduling(unittest.TestCase):
         self.assertLessEqual(report.packet_cycles, 46)
         self.assertEqual(report.queue_full_cycles, 0)
 
+    def test_interleaved_beats(self):
+        streams = model.workload_streams([0, 1, 2, 3] * 2, 1920)
+        for num_banks in (16, 20):
+            for dma in ("beats", "random"):
+                with self.subTest(banks=num_banks, dma=dma):
+                    banks = model.BankModel(streams, num_banks=num_banks, wq_depth=4, dma=dma)
+                    report = banks.run(cycles=9000)
+                    say(f"bank model, {num_banks} banks, DMA {dma}: rate {report.beat_rate_pct:.2f}%, "
+                        f"worst queue {max(report.worst_queue)}, "
+                        f"{report.group_busy_cycles} cycles waiting on a pushed group")
+                    self.assertGreaterEqual(report.window_cycles, 2000)
+                    self.assertGreaterEqual(report.beat_rate_pct, 87.5)
+                    self.assertLessEqual(report.packet_cycles, 46)
+                    self.assertLessEqual(max(report.worst_queue), 4)
+
+    def test_group_wait(self):
+        # A beat that waits whenever its group is being pushed halves the input under
+        # beats in turn, since every stream then writes the same group.
+        streams = model.workload_streams([0, 1, 2, 3] * 2, 1920)
+        banks = model.BankModel(streams, wq_depth=4, dma="beats", rule="wait")
+        report = banks.run(cycles=14000)
+        say(f"bank model, group wait, DMA beats: rate {report.beat_rate_pct:.2f}%")
+        self.assertGreaterEqual(report.window_cycles, 2000)
+        self.assertLess(report.beat_rate_pct, 87.5)
+        self.assertGreater(report.beat_rate_pct, 50.0)
+        self.assertLess(report.beat_rate_pct, 60.0)
+
+    def test_unknown_rule(self):
+        streams = model.workload_streams([0] * 8, 1920)
+        with self.assertRaises(ValueError):
+            model.BankModel(streams, rule="none")
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
