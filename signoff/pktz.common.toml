@@ -75,3 +75,9 @@ reason = "board strap that tells the two instances apart; it never changes while
 what = "unread_input"
 names = ["s_raster_tkeep"]
 reason = "every raster line starts on a beat boundary and the padding after a short last beat is never read, so tkeep carries nothing the engine uses"
+
+# power from the workload's window of eight 4:2:2 10-bit streams sent line by
+# line, after four ring capacities of payload
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,12 +1,14 @@
 // PKTZ top-level testbench
 
-module pktz_tb;
+module pktz_tb
+#(
+  parameter int NUM_BANKS = 16
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int NUM_STREAMS = 8;
-  localparam int NUM_BANKS = 16;
   localparam bit [7:0] NODE_ID = 8'h3C;
   localparam bit [31:0] ID_VALUE = 32'h504B_545A;
 
@@ -65,6 +67,11 @@ module pktz_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
 
+  // raster DMA orders
+  localparam int ORDER_LINES = 0;
+  localparam int ORDER_TURN = 1;
+  localparam int ORDER_RANDOM = 2;
+
   // DUT ports
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -97,6 +104,8 @@ module pktz_tb;
   logic         test_mode = 1'b0;
   logic [15:0]  scan_out;
 
+  // NUM_BANKS is not passed to the dut, because sign-off runs the bench on the design as it stands.
+  // A build at another bank count sets both, and the CONFIG check holds them equal.
   pktz dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -500,7 +509,7 @@ module pktz_tb;
   bit        dma_hold = 1'b0;
   int        dma_gap_pct = 0;
   int        dma_current = -1;
-  bit        dma_interleave = 1'b0;
+  int        dma_order = ORDER_LINES;
   bit        dma_in_line [NUM_STREAMS] = '{default: 0};
   int        dma_next_stream = 0;
   int        dma_inject_stream = -1;
@@ -547,11 +556,13 @@ module pktz_tb;
     dma_beat[s] = 0;
   endfunction
 
-  // pick stream round robin
+  // pick stream
   function automatic int dma_pick_stream();
     int s;
+    int first;
+    first = (dma_order == ORDER_RANDOM) ? random_below(NUM_STREAMS) : dma_next_stream;
     for (int i = 0; i < NUM_STREAMS; i++) begin
-      s = (dma_next_stream + i) % NUM_STREAMS;
+      s = (first + i) % NUM_STREAMS;
       if (dma_lines[s] != 0 || dma_in_line[s]) begin
         return s;
       end
@@ -639,7 +650,7 @@ module pktz_tb;
       dma_in_line[s] = 1'b0;
       dma_current = -1;
       dma_next_stream = (s + 1) % NUM_STREAMS;
-    end else if (dma_interleave) begin
+    end else if (dma_order != ORDER_LINES) begin
       dma_current = -1;
       dma_next_stream = (s + 1) % NUM_STREAMS;
     end
@@ -702,6 +713,8 @@ module pktz_tb;
   longint          window_payload_octets = 0;
   int              window_packet_cycles = 0;
   int              window_packets = 0;
+  real             worst_beat_rate = 100.0;
+  int              worst_packet_cycles = 0;
 
   // packet gaps
   bit              gap_measure = 1'b0;
@@ -721,6 +734,11 @@ module pktz_tb;
     if (index < 20) return "SRD 1 continuation and offset";
     if (index < header_octets) return "SRD 2 header";
     return $sformatf("payload octet %0d", index - header_octets);
+  endfunction
+
+  // Take 1,197-octet payloads at 4:4:4 12-bit in place of 1,200, because nine does not divide 1,200.
+  function automatic bit full_payload(int s, int octets);
+    return octets == 1200 || (octets == 1197 && cfg_format[s] == 3);
   endfunction
 
   // open packet
@@ -817,7 +835,7 @@ module pktz_tb;
         out_payload_octets += longint'(last_payload);
         if (window_open) begin
           window_payload_octets += longint'(last_payload);
-          if (out_first_cycle >= core_cycle - window_cycles + 1 && last_payload == 1200) begin
+          if (out_first_cycle >= core_cycle - window_cycles + 1 && full_payload(s, last_payload)) begin
             window_packets++;
             if (int'(core_cycle - out_first_cycle + 1) > window_packet_cycles) begin
               window_packet_cycles = int'(core_cycle - out_first_cycle + 1);
@@ -1528,11 +1546,97 @@ module pktz_tb;
     reg_check(REG_CONFIG, {16'h0, 8'(NUM_STREAMS), 8'(NUM_BANKS)}, "CONFIG");
   endtask
 
-  task automatic test_workload();
+  // measure one DMA order
+  task automatic measure_order(input int order, input string formats, input bit power_window);
+    string order_name;
+    longint fill_octets;
+    longint start_octets;
     real beat_rate;
+
+    order_name = (order == ORDER_LINES) ? "whole lines stream after stream"
+               : (order == ORDER_TURN) ? "one beat of each stream in turn" : "a random stream each beat";
+    dma_order = order;
+    note($sformatf("%s, %s: DMA order set", formats, order_name));
+
+    // send four ring capacities of payload
+    fill_octets = 4 * longint'(NUM_STREAMS) * 32 * NUM_BANKS * 8;
+    start_octets = out_payload_octets;
+    wait (out_payload_octets >= start_octets + fill_octets);
+    note($sformatf("%s, %s: %0d payload octets sent in this order, window opens", formats, order_name,
+                   out_payload_octets - start_octets));
+
+    // count over the window
+    window_cycles = 0;
+    window_beats = 0;
+    window_raster_octets = 0;
+    window_payload_octets = 0;
+    window_packet_cycles = 0;
+    window_packets = 0;
+    window_open = 1'b1;
+    if (power_window) begin
+      $display("FIGURE window_start_ns %0.1f", $realtime);
+    end
+    wait (window_cycles >= 2500);
+    window_open = 1'b0;
+    if (power_window) begin
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+    end
+
+    // report and check figures
+    beat_rate = 100.0 * real'(window_beats) / real'(window_cycles);
+    note($sformatf("%s, %s: beat_rate_pct %0.2f, packet_cycles %0d", formats, order_name, beat_rate,
+                   window_packet_cycles));
+    note($sformatf("  window of %0d cycles: %0d packet beats, %0d full packets, %0d raster octets accepted, %0d payload octets sent",
+                   window_cycles, window_beats, window_packets, window_raster_octets, window_payload_octets));
+    if (beat_rate < worst_beat_rate) begin
+      worst_beat_rate = beat_rate;
+    end
+    if (window_packet_cycles > worst_packet_cycles) begin
+      worst_packet_cycles = window_packet_cycles;
+    end
+    if (beat_rate < 87.5) begin
+      fail($sformatf("%s, %s: beat_rate_pct %0.2f is below the specification's 87.5", formats, order_name, beat_rate));
+    end
+    if (window_packets == 0) begin
+      fail($sformatf("%s, %s: no full packet in the window", formats, order_name));
+    end else if (window_packet_cycles > 46) begin
+      fail($sformatf("%s, %s: packet_cycles %0d is above the specification's 46", formats, order_name,
+                     window_packet_cycles));
+    end
+  endtask
+
+  // measure every DMA order
+  // Interleaving by beat comes first, while every ring position is still zero, so that the streams' beats
+  // in turn fall in one bank group.
+  task automatic measure_orders(input string formats, input bit power_window);
+    dma_order = ORDER_TURN;
+    dma_next_stream = 0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      stream_send(s, -1);
+    end
+    measure_order(ORDER_TURN, formats, 1'b0);
+    measure_order(ORDER_RANDOM, formats, 1'b0);
+    measure_order(ORDER_LINES, formats, power_window);
+  endtask
+
+  // change format of a disabled stream
+  task automatic stream_reformat(input int s, input int format, input int payload_pgroups);
+    reg_write(stream_reg(s, REG_PAYLOAD_PGROUPS), 32'(payload_pgroups));
+    cfg_format[s] = format;
+    cfg_payload_pgroups[s] = payload_pgroups;
+    dma_line_octets[s] = line_octets_of(s);
+    dma_row[s] = 0;
+    dma_beat[s] = 0;
+  endtask
+
+  task automatic test_workload();
+    int format_mix [4] = '{0, 2, 1, 3};
+    int format;
     foreign_pct = 10;
     dma_gap_pct = 0;
     ready_mode = READY_HIGH;
+
+    // run one format
     for (int s = 0; s < NUM_STREAMS; s++) begin
       stream_configure(s, 0, 1920, 1080, 240, 32 * s, 32, 32'h1000 * s, 32'h0100_0000 * s);
     end
@@ -1540,42 +1644,32 @@ module pktz_tb;
       stream_enable(s);
     end
     note("eight streams of 4:2:2 10-bit 1920-pixel lines, 1200-octet payloads, 32-row rings");
+    measure_orders("4:2:2 10-bit", 1'b1);
+    stop_traffic();
+    drain(20000, "4:2:2 10-bit workload");
+
+    // run four formats
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      stream_send(s, -1);
+      format = format_mix[s % 4];
+      stream_disable(s);
+      stream_reformat(s, format, 1200 / pg_octets(format));
+      stream_enable(s);
     end
-
-    wait (out_payload_octets >= 131072);
-    note($sformatf("%0d payload octets sent, measurement window opens", out_payload_octets));
-    window_open = 1'b1;
-    $display("FIGURE window_start_ns %0.1f", $realtime);
-    wait (window_cycles >= 2500);
-    window_open = 1'b0;
-    $display("FIGURE window_end_ns %0.1f", $realtime);
-
-    beat_rate = 100.0 * real'(window_beats) / real'(window_cycles);
-    note($sformatf("window of %0d cycles: %0d packet beats, %0d full packets", window_cycles, window_beats, window_packets));
-    note($sformatf("window: %0d raster octets accepted, %0d payload octets sent", window_raster_octets, window_payload_octets));
-    $display("FIGURE beat_rate_pct %0.2f", beat_rate);
-    $display("FIGURE packet_cycles %0d", window_packet_cycles);
-    if (beat_rate < 87.5) begin
-      fail($sformatf("beat rate %0.2f%% is below the specification's 87.5%%", beat_rate));
-    end
-    if (window_packet_cycles > 46 || window_packets == 0) begin
-      fail($sformatf("longest 1200-octet packet took %0d cycles (%0d packets), the specification allows 46",
-                     window_packet_cycles, window_packets));
-    end
-
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      dma_lines[s] = 0;
-    end
-    drain(20000, "workload");
+    note("streams of 4:2:2 10-bit, 4:4:4 10-bit, 4:2:2 12-bit and 4:4:4 12-bit in turn, 1200-octet payloads (1197 at 4:4:4 12-bit)");
+    measure_orders("four formats", 1'b0);
+    stop_traffic();
+    drain(20000, "four-format workload");
     check_all_counters();
+
+    // report worst orders
+    $display("FIGURE beat_rate_pct %0.2f", worst_beat_rate);
+    $display("FIGURE packet_cycles %0d", worst_packet_cycles);
   endtask
 
   task automatic test_formats();
     foreign_pct = 10;
     dma_gap_pct = 10;
-    dma_interleave = 1'b1;
+    dma_order = ORDER_TURN;
     ready_mode = READY_RANDOM;
     ready_pct = 85;
     stream_configure(0, 0, 640, 3, 100, 0, 32, 32'h0000_0100, 32'h1111_0000);
@@ -2464,7 +2558,7 @@ module pktz_tb;
     ready_pct = random_range(50, 100);
     ready_long_pct = 1;
     dma_gap_pct = random_range(0, 30);
-    dma_interleave = random_below(2) == 1;
+    dma_order = (random_below(2) == 1) ? ORDER_TURN : ORDER_LINES;
     base = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       format = random_below(4);
@@ -2483,7 +2577,7 @@ module pktz_tb;
       stream_enable(s);
       stream_send(s, random_range(4, 30));
       note($sformatf("stream %0d: format %0d, %0d pgroups a line, %0d a packet, %0d ring rows%s",
-                     s, format, pgroups, payload, rows, dma_interleave ? ", lines interleaved by beat" : ""));
+                     s, format, pgroups, payload, rows, (dma_order == ORDER_TURN) ? ", lines interleaved by beat" : ""));
     end
     for (int i = 0; i < 6; i++) begin
       repeat (2000) @(posedge core_clk);
