@@ -417,18 +417,30 @@ The workload figures are defined as follows. The testbench reports both.
    The largest count of cycles from a 1,200-octet packet's first beat to its
    last, inclusive, in the same window. The limit is at most 46.
 
-The workload run of the testbench on the RTL of commit 3442ae1 measured
-the following.
+The workload run of the testbench measures each DMA order for eight 4:2:2
+10-bit streams and for a mix of the four formats (1,197-octet payloads at
+4:4:4 12-bit), each in a window of 2,500 cycles after four ring capacities
+of payload. ``tests/unit/run_rate20.sh`` runs the same cases at 20 banks.
+On the RTL of commit cbe9677 they gave the following, with 39-cycle packets
+in every case.
 
-===================  =============  ========
-Figure               Limit          Measured
-===================  =============  ========
-``beat_rate_pct``    at least 87.5  100.00
-``packet_cycles``    at most 46     39
-===================  =============  ========
+==========================  ===============  ===============
+Streams, DMA order          16 banks         20 banks
+==========================  ===============  ===============
+4:2:2 10-bit, whole lines   100.00           100.00
+4:2:2 10-bit, in turn       95.28            100.00
+4:2:2 10-bit, random        100.00           100.00
+four formats, whole lines   100.00           100.00
+four formats, in turn       95.64            100.00
+four formats, random        100.00           100.00
+==========================  ===============  ===============
 
 A rate of 100% means that every packet follows the one before it without an
-idle cycle, and a packet's 39 beats leave in 39 cycles.
+idle cycle, and a packet's 39 beats leave in 39 cycles. The in-turn order at
+16 banks loses a beat in about twenty to write-queue waits, as the model
+predicts below. The run reports ``beat_rate_pct`` (at least 87.5) and
+``packet_cycles`` (at most 46) as the worst over its cases, and fails on a
+case that misses either limit.
 
 Write queue depth
 ~~~~~~~~~~~~~~~~~
@@ -500,7 +512,8 @@ specification. It is selected by ``+test=`` name.
 ===================  ==========================================================
 Run                  What it covers
 ===================  ==========================================================
-``workload``         eight streams at full demand, ``beat_rate_pct`` and
+``workload``         eight streams at full demand in each DMA order, at
+                     4:2:2 10-bit and in four formats, ``beat_rate_pct`` and
                      ``packet_cycles``
 ``formats``          the four formats on eight streams, three frames each,
                      then short packets that all start in one bank so that
