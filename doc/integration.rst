@@ -114,8 +114,11 @@ rest of its frame, and the block resynchronizes at the next frame start. To
 avoid losing more than one frame, start each frame with its frame start flag
 even after an error of your own.
 
-Lines of different streams may be interleaved, but one stream that is
-enabled and whose ring is full holds the whole port until its packets drain.
+Lines of different streams may be interleaved at beat granularity, in any
+order. Whole lines, one beat of each stream in turn and a random stream each
+beat all keep the sustained rate of at least seven output beats in eight
+(the PKTZ Specification, Throughput). One stream that is enabled and whose
+ring is full holds the whole port until its packets drain.
 ``s_raster_tready`` may be low for long stretches when the transmit queue
 holds ``m_packet_tready`` low.
 
