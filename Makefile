@@ -28,7 +28,7 @@ STAGE = python3 scripts/stages.py --views $(VIEWS)
 # A stage after one that would run runs too, whatever it says here. The
 # router's thread count is passed as the route target passes it.
 stages-dry:
-	@for stage in synth floorplan place cts grt route eco finish views; do \
+	@for stage in synth floorplan place cts grt route eco mend finish views; do \
 	  extra=""; if [ $$stage = route ]; then extra="NUM_CORES=$(ROUTE_THREADS)"; fi; \
 	  $(STAGE) --dry $$stage $(FLOW_MAKE) $$extra || exit 1; done
 
@@ -52,7 +52,7 @@ check-floorplan-bad: place
 	then echo "check-floorplan-bad: a turned macro passed"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
-.PHONY: cts grt route eco finish views do-eco do-views check-eco-bad
+.PHONY: cts grt route eco mend finish views do-eco do-mend do-views check-eco-bad
 
 cts: place
 	$(STAGE) cts $(FLOW_MAKE)
@@ -70,7 +70,10 @@ route: grt
 eco: route
 	$(STAGE) eco $(FLOW_MAKE)
 
-finish: eco
+mend: eco
+	$(STAGE) mend $(FLOW_MAKE)
+
+finish: mend
 	$(STAGE) finish $(FLOW_MAKE)
 
 views: finish
@@ -80,7 +83,10 @@ views: finish
 # Its result replaces 5_route.odb, which the final stage reads.
 ECO_RESULT  = $(FLOW_RESULTS)/5_4_eco.odb
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pktz/base
-ECO_THREADS = 8
+# Its router rounds run at twelve threads, like the route stage, with
+# nothing else of size beside them (round 1 of run r28 took 56.8 minutes
+# and 31.0 GB at eight).
+ECO_THREADS = 12
 
 # Each round of the router and each check runs in a session of its own
 # (flow/eco_lib.tcl says why): rounds until the router ends clean and its
@@ -123,6 +129,31 @@ do-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final NUM_CORES=$(ECO_THREADS) || exit 1; \
 	fi
 	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+
+# Second pass of the repair on the repaired block
+# The repair judges the nets that it changes by placement estimates until
+# its rounds have routed them. In run r28 it moved 51 port registers onto
+# other clock leaves and met hold at FF by 10.7 ps on that estimate; on the
+# routed wires one scan path into a moved register missed hold at FF by
+# 2.4 ps. This stage runs the same repair (do-eco, with the same scripts
+# and settings) once more on the repaired block's own extraction, in the
+# folders of the flow variant "mend", and passes the block on unchanged
+# when that extraction meets the flow constraints and has no port register
+# to move.
+MEND_VARIANT = mend
+MEND_RESULTS = $(FLOW_WORK)/results/asap7/pktz/$(MEND_VARIANT)
+MEND_REPORTS = $(FLOW_WORK)/reports/asap7/pktz/$(MEND_VARIANT)
+
+do-mend:
+	rm -rf $(MEND_RESULTS) $(MEND_REPORTS) $(FLOW_WORK)/logs/asap7/pktz/$(MEND_VARIANT)
+	mkdir -p $(MEND_RESULTS)
+	cp $(ECO_RESULT) $(MEND_RESULTS)/5_2_route.odb
+	cp $(ECO_RESULT) $(MEND_RESULTS)/5_3_fillcell.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(MEND_RESULTS)/5_1_grt.sdc
+	FLOW_VARIANT=$(MEND_VARIANT) $(MAKE) --no-print-directory do-eco \
+	  FLOW_RESULTS=$(MEND_RESULTS) FLOW_REPORTS=$(MEND_REPORTS)
+	cp $(MEND_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_mend.odb
+	cp $(FLOW_RESULTS)/5_5_mend.odb $(FLOW_RESULTS)/5_route.odb
 
 # The repair stage's comparison of two checker reports: the same markers in
 # another order are the same, a moved marker is not, an unread line stops it.
@@ -276,7 +307,7 @@ signoff: views
 NARROW_WORK    = $(CURDIR)/build/narrow
 NARROW_RESULTS = $(NARROW_WORK)/results/asap7/pktz/base
 NARROW_NETLIST = $(NARROW_WORK)/netlist/pktz.v
-NARROW_STAGES  = $(addprefix narrow-,synth floorplan place cts grt route eco finish views)
+NARROW_STAGES  = $(addprefix narrow-,synth floorplan place cts grt route eco mend finish views)
 
 .PHONY: narrow-netlist $(NARROW_STAGES) check-narrow check-narrow-bad
 

@@ -188,12 +188,13 @@ export PKTZ_ECO_CHECK_MARGIN  = 0
 # strips; 26.4 GB for the whole block at once).
 export PKTZ_ECO_CHECK_STRIP   = 55
 export PKTZ_ECO_SLEW_MARGIN   = 5
-# Port registers off their clock's mean arrival by more than this share of
-# the period at SS (sign-off's bound is 5%) move to a clock net of their
-# branch within reach (um) whose registers lie nearer the mean
+# Port registers earlier than their clock's mean arrival by more than this
+# share of the period at SS (sign-off's bound is 5%) get their leaf delayed
+# by buffers of this cell in front of its driver, at most this many a leaf
 # (flow/eco_ports.tcl). The ports are those with budgets.
-export PKTZ_ECO_PORT_SKEW_PCT   = 4.25
-export PKTZ_ECO_PORT_SKEW_REACH = 30
+export PKTZ_ECO_PORT_SKEW_PCT    = 4.25
+export PKTZ_ECO_PORT_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+export PKTZ_ECO_PORT_SKEW_DELAYS = 3
 export PKTZ_ECO_PORT_SKEW_PORTS = s_raster_* m_packet_* fbus_* ring_i_* ring_o_* ring_node_id*
 
 # Final report

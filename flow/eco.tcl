@@ -159,7 +159,7 @@ foreach corner $::env(CORNERS) {
 eco_progress "read the routed block's extraction"
 eco_report "before repair"
 
-# Choose the moves of port registers far from their clock's mean arrival
+# Choose the clock leaves of port registers early against their clock's mean
 # (flow/eco_ports.tcl)
 if { [info commands ::clock_arrival::at_vertex] eq "" } { source /opt/signoff/sdc.tcl }
 source $::env(PKTZ_FLOW)/util.tcl
@@ -201,14 +201,15 @@ foreach net [$block getNets] {
 global_route -start_incremental
 eco_port_skew_apply $port_moves
 if { [llength $port_moves] > 0 } {
-  # The moves leave their nets' parasitics invalid, which repair_design
-  # refuses (EST-0104): estimate every net again, then read the routed
-  # extraction back, which the moved pins' nets no longer quite match.
+  # The new buffers leave their nets' parasitics invalid, which
+  # repair_design refuses (EST-0104): estimate every net again, then read
+  # the routed extraction back, which the edited nets no longer quite match.
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  eco_report "after the port register moves"
+  eco_report "after the port register leaves were delayed"
+  eco_port_skew_report "delayed leaves, estimated"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -243,6 +244,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 eco_report "after repair, with the changed nets estimated"
+eco_port_skew_report "after repair, estimated"
 
 # Count the changed cells
 set added 0

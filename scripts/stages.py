@@ -27,6 +27,9 @@ STAGES = [
                         "reports": ["5_route*", "drt_*"]}),
     ("eco", None, {"results": ["5_4_*", "eco_maze.log"], "logs": ["5_4_*"],
                    "reports": ["5_4_*", "congestion_eco.rpt"]}),
+    # The second pass of the repair works in the results, logs and reports
+    # folders of the flow variant "mend", beside "base" (the Makefile's do-mend).
+    ("mend", None, {"results": ["5_5_*", "../mend"], "logs": ["../mend"], "reports": ["../mend"]}),
     ("finish", "final", {"results": ["6_*"], "logs": ["6_*"], "reports": ["6_*"]}),
     ("views", None, {"views": ["*"], "logs": ["views_*"]}),
 ]
