@@ -79,8 +79,9 @@ r27 two output registers of ``m_packet_tdata`` (bits 15 and 175) arrive
 51.8 and 51.0 ps before the mean at SS, where their neighbours arrive about
 26 ps before it: one hangs on a net one level above the leaves of the
 output clock gate's tree, the other alone on a copy of its leaf buffer.
-The repair after routing now moves such registers onto a leaf of their
-branch; the narrow outline has not been built and signed off with it.
+The repair after routing now delays the clock leaf of such a register with
+buffers in front of the leaf's driver; the narrow outline has not been
+built with it.
 
 The through-bus is registered twice on ``fab_clk`` inside the block, so
 ``fbus_s_`` follows ``fbus_n_`` by two ``fab_clk`` cycles with no logic
