@@ -5,10 +5,10 @@ Run r29 is ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` at
 commit 02ccbd1 in the build folder of run r28
 (r28_mended_rtl_first_layout.rst). The stage manifests from synthesis
 through routing matched, so it started at the repair after routing on r28's
-routed block. It had not finished when this record was written: the figures
-below are those of its repair stage and of the first part of its second
-pass, read from the stage logs. It has no final block, views or sign-off
-yet.
+routed block. It ran the repair, its second pass,
+the final stage and the views; its sign-off had not finished when this
+record was written, so the figures below are those of the stages, read
+from their logs.
 
 Repair after routing
 --------------------
@@ -71,15 +71,18 @@ before it, and the leaves delayed in the first pass had moved the routed
 clock tree. It delayed each of the three by one BUFx2 (9.9 to 15.6 ps) and
 read, with the changed nets estimated, setup +26.25 ps, hold +32.49 ps at
 SS and +10.62 ps at FF, and port registers of core_clk at -39.8 to +30.4
-ps from the mean, with 5 nets to route. Its first round was routing when
-this record was written.
+ps from the mean, with 5 nets to route. Its rounds took 8.1, 7.0 and 5.0
+minutes (peak 13.2 GB) and stopped when round 3's checker found round 2's
+1,093 markers, 4 of them on the 76 nets routed again; the second pass took
+42.5 minutes. The final stage (11.0 min) read setup +26.25 ps and hold
++10.62 ps under the flow constraints.
 
-.. image:: r29_repaired.png
+.. image:: r29_final.png
    :width: 630
 
-The block after the first pass of the repair (5_4_eco.odb) in the routing
-view, written by scripts/save_image.tcl.
+r29's final block (6_final.odb) in the routing view, written by
+scripts/save_image.tcl.
 
-Not yet run or read: the rest of the second pass, the final block, the
-views and sign-off. The same command in the same build folder resumes at
-the second pass.
+``make narrow-netlist``'s script, run on r29's final block into a scratch
+file, wrote the same netlist, byte for byte, as from r28's, so the narrow
+stages built from r28's (run r30) stand for r29's as well.

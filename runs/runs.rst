@@ -31,7 +31,7 @@ r25    f1ec408   signoff  +41.3 ps    0           +10.9 ps    0         0       
 r26    33cb8cb   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      revision script
 r27    676e652   signoff  +6.0 ps     0           +6.9 ps     0         0         91,320      narrow, port skew
 r28    5ccd8c2   signoff  +26.3 ps    0           -2.4 ps     0         0         93,038      mended RTL, moves
-r29    02ccbd1   mend     +26.25 ps   0           +9.83 ps    n/a       4         not read    leaf delays, running
+r29    02ccbd1   views    +26.25 ps   0           +9.83 ps    n/a       4         not read    leaf delays
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
