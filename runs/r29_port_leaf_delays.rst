@@ -6,9 +6,20 @@ commit 02ccbd1 in the build folder of run r28
 (r28_mended_rtl_first_layout.rst). The stage manifests from synthesis
 through routing matched, so it started at the repair after routing on r28's
 routed block. It ran the repair, its second pass,
-the final stage and the views; its sign-off had not finished when this
-record was written, so the figures below are those of the stages, read
-from their logs.
+the final stage (11.0 min), the views (20.7 min), the own checks and
+sign-off::
+
+    SIGNOFF FAIL pktz (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failing item is clock pin slew at TT: 61.8 ps against 60 on one
+pin, ``g_bank[15].u_slice.g_back[1].data_q[35]`` CLK (slew/func/TT and
+slew/shift/TT), a bank register that no repair step touched; its cause was
+not read. Every other check passed: slack 36 of 36 (setup +26.3 ps at SS;
+hold +32.5 SS, +18.8 TT, +10.6 FF), port register skew 40.5 ps at SS
+(limit 47.05), routing, drc, lvs, ir (VDD 1.22%, VSS 1.06%), electrical,
+bench, gatesim, coverage, mutants, equiv and the rest; the own final check
+passed (93,053 cells and 16 macros, SLVT 5.5%), and so did scan shift and
+four-state reset with their bad cases. runs/signoff.csv holds its figures.
 
 Repair after routing
 --------------------

@@ -31,7 +31,7 @@ r25    f1ec408   signoff  +41.3 ps    0           +10.9 ps    0         0       
 r26    33cb8cb   signoff  +41.3 ps    0           +10.9 ps    0         0         90,817      revision script
 r27    676e652   signoff  +6.0 ps     0           +6.9 ps     0         0         91,320      narrow, port skew
 r28    5ccd8c2   signoff  +26.3 ps    0           -2.4 ps     0         0         93,038      mended RTL, moves
-r29    02ccbd1   views    +26.25 ps   0           +9.83 ps    n/a       4         not read    leaf delays
+r29    02ccbd1   signoff  +26.3 ps    0           +10.6 ps    0         0         93,053      leaf delays, slew
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -73,10 +73,8 @@ at FF, port register skew at SS and clock pin slew at TT, all at registers
 that its repair had moved to other clock leaves
 (r28_mended_rtl_first_layout.rst). Run r29 is r28's routed block through
 the repair with the port register leaf delays and into its second pass;
-its slack is the second pass's reading of the repaired block on its own
-extraction under the flow constraints (worst hold at FF), and its DRC
-column the router's checker after the repair's last round, on the nets
-routed again (r29_port_leaf_delays.rst). Their slack is sign-off's (worst hold at FF), their DRC
+its sign-off failed only on one clock pin's slew at TT
+(r29_port_leaf_delays.rst). Their slack is sign-off's (worst hold at FF), their DRC
 column sign-off's routing and DRC markers, and their cell count the own
 final check's (r25_signoff_pass.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
