@@ -196,6 +196,13 @@ export PKTZ_ECO_PORT_SKEW_PCT    = 4.25
 export PKTZ_ECO_PORT_SKEW_BUFFER = BUFx2_ASAP7_75t_L
 export PKTZ_ECO_PORT_SKEW_DELAYS = 3
 export PKTZ_ECO_PORT_SKEW_PORTS = s_raster_* m_packet_* fbus_* ring_i_* ring_o_* ring_node_id*
+# A clock leaf with a clock pin over this slew (ps) at SS on the routed
+# block's extraction gets a buffer of this cell in the middle of its loads
+# over it (flow/eco_clock_slew.tcl). Sign-off's limit is 60 ps at TT, and
+# the slow corner read 1.06 to 1.14 times the typical on run r29's slowest
+# clock pins.
+export PKTZ_ECO_CLOCK_SLEW        = 55
+export PKTZ_ECO_CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
 
 # Final report
 export POST_FINAL_REPORT_TCL  = $(PKTZ_FLOW)/final_report.tcl

@@ -168,20 +168,26 @@ source $::env(PKTZ_FLOW)/eco_ports.tcl
 set port_moves [eco_port_skew_moves]
 eco_progress "port registers read"
 
+# Choose the clock leaves with a clock pin over the clock slew limit
+# (flow/eco_clock_slew.tcl)
+source $::env(PKTZ_FLOW)/eco_clock_slew.tcl
+set clock_splits [eco_clock_slew_splits]
+eco_progress "clock pin slews read"
+
 # Pass the routed block on when it meets the flow constraints
 # The repair's margins would otherwise add cells on paths that pass, and
 # every added cell sends nets back to the router. Run r16's extraction read
 # here gave the same worst hold at FF as sign-off's (-20.55 against
 # -20.5 ps).
 set met [expr { [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-                 && [llength $port_moves] == 0 }]
+                 && [llength $port_moves] == 0 && [llength $clock_splits] == 0 }]
 foreach corner $::env(CORNERS) {
   if { [sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0 } {
     set met 0
   }
 }
 if { $met } {
-  eco_pass_on "no violation and no port register to move on the routed block's extraction"
+  eco_pass_on "no violation, no port register to move and no clock pin over the slew limit on the routed block's extraction"
 }
 
 # Take out the fillers
@@ -200,7 +206,8 @@ foreach net [$block getNets] {
 # The hold repair may use the HB delay cells, as after the clock tree.
 global_route -start_incremental
 eco_port_skew_apply $port_moves
-if { [llength $port_moves] > 0 } {
+eco_clock_slew_apply $clock_splits
+if { [llength $port_moves] > 0 || [llength $clock_splits] > 0 } {
   # The new buffers leave their nets' parasitics invalid, which
   # repair_design refuses (EST-0104): estimate every net again, then read
   # the routed extraction back, which the edited nets no longer quite match.
@@ -208,8 +215,9 @@ if { [llength $port_moves] > 0 } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  eco_report "after the port register leaves were delayed"
+  eco_report "after the port register leaves were delayed and the clock leaves split"
   eco_port_skew_report "delayed leaves, estimated"
+  eco_clock_slew_report "split leaves, estimated" $clock_splits
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -245,6 +253,7 @@ check_placement -verbose
 global_connect
 eco_report "after repair, with the changed nets estimated"
 eco_port_skew_report "after repair, estimated"
+eco_clock_slew_report "after repair, estimated" $clock_splits
 
 # Count the changed cells
 set added 0
