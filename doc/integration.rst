@@ -34,11 +34,12 @@ and never to a value that another node on the same ring uses.
 Boundary figures
 ----------------
 
-The figures in this section come from run r25 (commit f1ec408), the
-first outline's SIGNOFF PASS, and run r27 (commit 676e652), the narrow
-outline's first sign-off, which passed every check but one: the port
-register skew of ``core_clk`` at SS (below). The narrow outline is not
-signed off.
+The first outline's figures in this section come from run r31 (commit
+7450182), its SIGNOFF PASS with the RTL of commit 5ccd8c2. The narrow
+outline's come from run r27 (commit 676e652), its first sign-off, of the
+RTL before commit 5ccd8c2, which passed every check but one: the port
+register skew of ``core_clk`` at SS (below). The narrow outline has not
+been signed off with the RTL of commit 5ccd8c2, so its figures will change.
 
 Port budgets count from each clock's mean arrival at the block's registers.
 The neighbor must meet the budgets below at its side of each port. They are
@@ -62,18 +63,19 @@ register's arrival from the mean, at SS unless named):
 ==========  =======  =========  =========  =========  =================================
 Clock       Outline  SS         TT         FF         Port registers off the mean
 ==========  =======  =========  =========  =========  =================================
-core_clk    first    404.6 ps   307.2 ps   252.6 ps   38.9 ps (limit 47.05); 30.6 at
-                                                      TT, 27.3 at FF
+core_clk    first    448.6 ps   340.4 ps   279.5 ps   40.5 ps (limit 47.05); 28.1 at
+                                                      TT, 21.9 at FF
 core_clk    narrow   421.7 ps   319.7 ps   262.3 ps   51.8 ps, over the limit of 47.05
                                                       (open); 37.5 at TT, 29.8 at FF
-fab_clk     first    193.4 ps   151.5 ps   128.2 ps   5.8 ps (limit 62.5)
+fab_clk     first    188.8 ps   147.7 ps   124.6 ps   4.8 ps (limit 62.5)
 fab_clk     narrow   189.9 ps   148.4 ps   125.1 ps   7.6 ps
-ring_clk    first    91.4 ps    68.4 ps    55.4 ps    4.4 ps (limit 500)
+ring_clk    first    92.3 ps    69.2 ps    56.1 ps    4.7 ps (limit 500)
 ring_clk    narrow   108.0 ps   82.5 ps    68.1 ps    19.8 ps
 ==========  =======  =========  =========  =========  =================================
 
-The narrow outline's ``core_clk`` arrives 17 ps later on average than the
-first's, so each outline's hand-off constraints, which give the port delays
+In runs r25 and r27, of the same floorplans and the RTL before commit
+5ccd8c2, the narrow outline's ``core_clk`` arrived 17 ps later on average
+than the first's, so each outline's hand-off constraints, which give the port delays
 as plain numbers from the clock port, belong to that outline alone. In run
 r27 two output registers of ``m_packet_tdata`` (bits 15 and 175) arrive
 51.8 and 51.0 ps before the mean at SS, where their neighbours arrive about
@@ -87,12 +89,13 @@ The through-bus is registered twice on ``fab_clk`` inside the block, so
 ``fbus_s_`` follows ``fbus_n_`` by two ``fab_clk`` cycles with no logic
 between.
 
-The first outline draws 124.4 mW at TT on the sign-off workload (the
-testbench's ``workload`` run), 96.2 mW of it in the SRAMs' typical view, so
-the figure is an estimate; the narrow outline draws 123.3 mW, with the same
-96.2 mW in the SRAMs. The static drop is 1.11% on VDD and 1.01% on VSS in
-the first outline and 1.18% and 1.01% in the narrow one, with ideal supplies
-at the M9 pins. The block is held to 3% a rail on its own and takes that
+The first outline draws 140.7 mW at TT on the sign-off workload (the
+testbench's ``workload`` run, eight streams sent line by line), 97.4 mW of
+it in the SRAMs' typical view, so the figure is an estimate; in run r27,
+on an earlier workload window and RTL, the narrow outline drew 123.3 mW,
+96.2 mW in the SRAMs. The static drop is 1.22% on VDD and 1.06% on VSS in
+the first outline (run r31) and was 1.18% and 1.01% in the narrow one (run
+r27), with ideal supplies at the M9 pins. The block is held to 3% a rail on its own and takes that
 share in full, so the drop of the parent's grid and bumps must fit outside
 those 3%, not outside the measured figure.
 

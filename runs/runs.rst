@@ -32,6 +32,8 @@ r26    33cb8cb   signoff  +41.3 ps    0           +10.9 ps    0         0       
 r27    676e652   signoff  +6.0 ps     0           +6.9 ps     0         0         91,320      narrow, port skew
 r28    5ccd8c2   signoff  +26.3 ps    0           -2.4 ps     0         0         93,038      mended RTL, moves
 r29    02ccbd1   signoff  +26.3 ps    0           +10.6 ps    0         0         93,053      leaf delays, slew
+r30    7450182   route    +43.4 ps    0           +7.9 ps     0         0         n/a         narrow, mended RTL
+r31    7450182   signoff  +26.3 ps    0           +10.6 ps    0         0         93,054      SIGNOFF PASS
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -74,7 +76,12 @@ that its repair had moved to other clock leaves
 (r28_mended_rtl_first_layout.rst). Run r29 is r28's routed block through
 the repair with the port register leaf delays and into its second pass;
 its sign-off failed only on one clock pin's slew at TT
-(r29_port_leaf_delays.rst). Their slack is sign-off's (worst hold at FF), their DRC
+(r29_port_leaf_delays.rst). Run r30 is the narrow outline from the mended
+RTL's netlist through the router; its slack is the global route estimate
+under the flow constraints (worst hold at FF) and its DRC column the router's
+own count (r30_narrow_mended_rtl.rst). Run r31 is r28's routed block
+through the repair with the clock leaf split, and gave SIGNOFF PASS
+(r31_clock_leaf_split.rst). Their slack is sign-off's (worst hold at FF), their DRC
 column sign-off's routing and DRC markers, and their cell count the own
 final check's (r25_signoff_pass.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the

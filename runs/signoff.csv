@@ -4,7 +4,7 @@ pktz,bench_cycles,64297
 pktz,bench_packet_cycles,39
 pktz,bench_window_end_ns,31247.1
 pktz,bench_window_start_ns,28894.6
-pktz,cell_area_um2,15095.9
+pktz,cell_area_um2,15096
 pktz,core_area_um2,54299.7
 pktz,die_area_um2,55407.2
 pktz,excepted_endpoints,12552
@@ -12,11 +12,11 @@ pktz,exceptions,16
 pktz,hold_slack_ns,0.010618
 pktz,max_delays_ns,0.941
 pktz,period_ns,0.941
-pktz,power_mw,140.669
+pktz,power_mw,140.668
 pktz,setup_slack_ns,0.026255
 pktz,synth_cells,78206
 pktz,timed_endpoints,86426
-pktz,wire_length_um,1.22696e+06
+pktz,wire_length_um,1.22694e+06
 pktz_narrow,bench_beat_rate_pct,100
 pktz_narrow,bench_cycles,25444
 pktz_narrow,bench_packet_cycles,39
