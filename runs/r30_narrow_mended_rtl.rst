@@ -9,8 +9,9 @@ no overflow, 34.42% of the resources, setup +43.4 ps and hold +7.9 ps on
 the global route estimate under the flow constraints). It was stopped
 before the router, which needs about 31 GB and could not run beside the
 first outline's repair. The netlist strip of run r29's final block gives
-the same file, byte for byte, as r28's, so these stages stand for r29's
-netlist too; the strip of run r31's final block was not compared.
+the same file, byte for byte, as r28's, and so does the strip of run r31's
+final block (scripts/narrow_netlist.tcl into a scratch file, compared with
+cmp), so these stages stand for r31's netlist, the signed-off one.
 
 At commit 7450182 the router ran as the narrow route stage alone (``make
 FLOW_CONFIG=$PWD/flow/narrow.mk FLOW_WORK=$PWD/build/narrow
