@@ -34,6 +34,7 @@ r28    5ccd8c2   signoff  +26.3 ps    0           -2.4 ps     0         0       
 r29    02ccbd1   signoff  +26.3 ps    0           +10.6 ps    0         0         93,053      leaf delays, slew
 r30    7450182   route    +43.4 ps    0           +7.9 ps     0         0         n/a         narrow, mended RTL
 r31    7450182   signoff  +26.3 ps    0           +10.6 ps    0         0         93,054      SIGNOFF PASS
+r32    43cbf27   grt      +24.2 ps    0           +10.4 ps    0         not run   not read    rebuild, routing
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -81,9 +82,14 @@ RTL's netlist through the router; its slack is the global route estimate
 under the flow constraints (worst hold at FF) and its DRC column the router's
 own count (r30_narrow_mended_rtl.rst). Run r31 is r28's routed block
 through the repair with the clock leaf split, and gave SIGNOFF PASS
-(r31_clock_leaf_split.rst). Their slack is sign-off's (worst hold at FF), their DRC
+(r31_clock_leaf_split.rst).
+Their slack is sign-off's (worst hold at FF), their DRC
 column sign-off's routing and DRC markers, and their cell count the own
-final check's (r25_signoff_pass.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+final check's (r25_signoff_pass.rst). Run r32 is the first outline again from an
+empty build folder on another machine, recorded while its router ran; its
+slack is the global route estimate under the flow constraints (worst hold
+at FF), and its clock tree and global route repeat r28's figures
+(r32_rebuild.rst, which also holds the narrow run r33 from r32's netlist). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
