@@ -33,7 +33,8 @@ global route    6,584 s    no overflow, 34.11% of the resources,
                            under the flow constraints
 route           running    twelve threads; initial pass 51.4 min, 32,015
                            violations; first optimization pass 3,256
-                           violations, 79.0 min, 32.4 GB peak
+                           violations, 79.0 min, 32.4 GB peak; second
+                           pass 1,541 violations
 ==============  =========  ==============================================
 
 The clock tree and global route repeat run r28's figures to the last
@@ -64,15 +65,18 @@ um, setup +44.97 ps and hold +12.09 ps, against run r30's 34.42%, +43.4 ps
 and +7.9 ps, which came from the strip of r28's final block. That build
 was discarded, and the narrow stages run again from the global route
 block's strip (synthesis 18 s, floorplan 223 s, placement 1,388 s, clock
-tree 1,214 s; global route running when this was written).
+tree 1,214 s, global route 7,379 s beside r32's router). Its global route
+gave no overflow, 34.42% of the resources, 1,339,755 um, setup +43.42 ps
+and hold +7.93 ps on the estimate under the flow constraints: run r30's
+34.42%, +43.4 ps and +7.9 ps.
 
 Whether the strip of r32's global route block equals the strip of its
 final block, and so the netlist of run r30 and of the signed-off run r31,
 is not known until r32's final block exists: the repair after routing can
 size cells as well. ``make narrow-netlist`` then writes the file from the
 final block, and the narrow stages run again unless it is the same, byte
-for byte. The narrow global route's figures against run r30's are a first
-sign.
+for byte. That the narrow global route repeats run r30's figures is a
+sign that they are the same netlist, not a proof.
 
 What remains
 ------------

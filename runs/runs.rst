@@ -35,6 +35,7 @@ r29    02ccbd1   signoff  +26.3 ps    0           +10.6 ps    0         0       
 r30    7450182   route    +43.4 ps    0           +7.9 ps     0         0         n/a         narrow, mended RTL
 r31    7450182   signoff  +26.3 ps    0           +10.6 ps    0         0         93,054      SIGNOFF PASS
 r32    43cbf27   grt      +24.2 ps    0           +10.4 ps    0         not run   not read    rebuild, routing
+r33    43cbf27   grt      +43.4 ps    0           +7.9 ps     0         not run   not read    narrow, rebuild
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
 Hold is the worst hold slack at the slow corner before the clock tree, and
@@ -89,7 +90,9 @@ final check's (r25_signoff_pass.rst). Run r32 is the first outline again from an
 empty build folder on another machine, recorded while its router ran; its
 slack is the global route estimate under the flow constraints (worst hold
 at FF), and its clock tree and global route repeat r28's figures
-(r32_rebuild.rst, which also holds the narrow run r33 from r32's netlist). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
+(r32_rebuild.rst). Run r33 is the narrow outline from the strip of r32's
+global route block, through global route; its slack is that stage's
+estimate (worst hold at FF), the same as run r30's (r32_rebuild.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
 router ran out of memory, or was stopped before it could; their slack is the
 repair's own estimate before routing. Run r10's
 and r11's slack is sign-off's (r11's worst hold is at SS; FF reads -4.7 ps). The DRC column is the router's own count: after its first pass for r06, part
