@@ -10,9 +10,9 @@ and run records). Both were started by hand as the stage targets (``make
 grt``, then ``make route``; the narrow stages as ``make
 FLOW_CONFIG=$PWD/flow/narrow.mk FLOW_WORK=$PWD/build/narrow
 REVISION=pktz_narrow grt``), with the settings and thread counts that the
-Makefile pins. This record was written while r32's router ran; neither
-outline reached its repair after routing, final block or sign-off in these
-runs.
+Makefile pins. Neither outline reached its repair after routing, final
+block or sign-off in these runs: the first outline stopped after its
+router, the narrow outline after global route.
 
 Run r32, first outline
 ----------------------
@@ -31,18 +31,20 @@ global route    6,584 s    no overflow, 34.11% of the resources,
                            hold buffers from its two hold repairs; setup
                            +24.18 ps and hold +10.38 ps on the estimate
                            under the flow constraints
-route           running    twelve threads; initial pass 51.4 min, 32,015
-                           violations; first optimization pass 3,256
-                           violations, 79.0 min, 32.4 GB peak; second
-                           pass 1,541 violations
+route           11,573 s   twelve threads; router 3 h 9.6 min, 32.4 GB
+                           peak; initial pass 51.4 min, 32,015
+                           violations; first optimization pass 79.0
+                           min, 3,256; second pass 1,541; then 0
+                           violations, 1,227,316 um, 1,111,047 vias,
+                           antenna clean: run r28's wire length and vias
 ==============  =========  ==============================================
 
 The clock tree and global route repeat run r28's figures to the last
-digit, so this machine's flow repeats r28's block. The stages ran longer
+digit, and so does its router, so this machine's flow repeats r28's
+routed block. The stages ran longer
 than in r28 (synthesis 239 s against 96, placement 967 s against 564,
 clock tree 1,058 s against 606, global route 6,584 s against about 6,120),
-and the router's first two passes took 2 h 10 min, against 1 h 41 min for
-r28's whole router.
+and the router took 3 h 9.6 min, against 1 h 41 min in r28.
 
 Run r33, narrow outline
 -----------------------
@@ -81,12 +83,12 @@ sign that they are the same netlist, not a proof.
 What remains
 ------------
 
-For the first outline: the router, the repair after routing and its second
-pass, the final stage and the views. For the narrow outline: ``make
+For the first outline: the repair after routing and its second pass, the
+final stage and the views. For the narrow outline: ``make
 narrow-netlist`` from the first outline's final block, the narrow stages
 from the router on (about 31 GB, one router or repair at a time), then
 ``make narrow-signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``. From the
 times of runs r28, r30 and r31, stretched by r32's ratio on this machine
-(about 1.8), that is about fourteen hours after the first outline's global
-route, most of it in the two routers and the two repairs, which cannot run
-side by side in 47 GB.
+(about 1.8, and 1.9 for the router), that is about thirteen hours after
+the first outline's router, most of it in the narrow router and the two
+repairs, which cannot run side by side in 47 GB.

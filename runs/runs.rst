@@ -34,7 +34,7 @@ r28    5ccd8c2   signoff  +26.3 ps    0           -2.4 ps     0         0       
 r29    02ccbd1   signoff  +26.3 ps    0           +10.6 ps    0         0         93,053      leaf delays, slew
 r30    7450182   route    +43.4 ps    0           +7.9 ps     0         0         n/a         narrow, mended RTL
 r31    7450182   signoff  +26.3 ps    0           +10.6 ps    0         0         93,054      SIGNOFF PASS
-r32    43cbf27   grt      +24.2 ps    0           +10.4 ps    0         not run   not read    rebuild, routing
+r32    43cbf27   route    +24.2 ps    0           +10.4 ps    0         0         not read    rebuild, routed
 r33    43cbf27   grt      +43.4 ps    0           +7.9 ps     0         not run   not read    narrow, rebuild
 =====  ========  =======  ==========  ==========  ==========  ========  ========  ==========  ================
 
@@ -87,9 +87,10 @@ through the repair with the clock leaf split, and gave SIGNOFF PASS
 Their slack is sign-off's (worst hold at FF), their DRC
 column sign-off's routing and DRC markers, and their cell count the own
 final check's (r25_signoff_pass.rst). Run r32 is the first outline again from an
-empty build folder on another machine, recorded while its router ran; its
-slack is the global route estimate under the flow constraints (worst hold
-at FF), and its clock tree and global route repeat r28's figures
+empty build folder on another machine, through the router; its slack is
+the global route estimate under the flow constraints (worst hold at FF),
+its DRC column the router's own count, and its clock tree, global route
+and router repeat r28's figures
 (r32_rebuild.rst). Run r33 is the narrow outline from the strip of r32's
 global route block, through global route; its slack is that stage's
 estimate (worst hold at FF), the same as run r30's (r32_rebuild.rst). Runs r09 and r12 are repairs on a routed block (r08's and r11's) whose
